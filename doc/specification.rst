@@ -1,0 +1,267 @@
+Blackcap-RSP specification
+==========================
+
+Blackcap-RSP is the TCP receive reassembly subsystem of one port of a 400 GbE storage NIC.
+It keeps reassembly state for 2,048 offloaded connections and answers every segment
+descriptor from the parser with an in-order delivery descriptor and an ACK descriptor. It
+is built in ASAP7 at 800 MHz as eight identical reassembly engines (``rsp_engine``,
+instances ``u_engine_0`` to ``u_engine_7``), hardened as one partition, under a shared top
+(``rsp_top``). What the ports and registers do is given in the interface document; this
+one gives how the design does it, with its sizes, schedules, floorplan and clocking.
+
+A connection index has 11 bits. Bits 2:0 select the engine and bits 10:3 are the engine's
+local index, which is the SRAM address, so consecutive connection numbers spread over all
+engines.
+
+Engine
+------
+
+The engine is a pipeline with an initiation interval of 8 cycles. A segment goes through
+the ingress queue, issue, the state and range memory, the range-insert unit and the
+delivery and SACK generator, and its result waits in the output queue for the link to the
+top. Configuration commands share the memory between segment issues.
+
+Ports
+~~~~~
+
+Every port except ``clk`` and the scan ports is registered inside the engine next to its
+pin, and the top registers the far end, so each crossing is one flop-to-flop path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - Core clock. Synchronous reset from the top's synchronizer, active low.
+   * - ``seg_valid``, ``seg_data[95:0]``, ``seg_discard``
+     - in
+     - One segment descriptor per pulse, sent only under a credit. ``seg_discard`` marks a
+       segment that a setup or teardown has discarded while it waited in the top.
+   * - ``seg_credit``
+     - out
+     - One-cycle pulse for every segment that leaves the ingress queue. The top holds 8
+       credits after reset.
+   * - ``cfg_req_valid``, ``cfg_req_op[2:0]``, ``cfg_req_index[7:0]``,
+       ``cfg_req_select[2:0]``, ``cfg_req_data[55:0]``
+     - in
+     - One command per pulse, with the codes of ``CMD_OP``. ``cfg_req_data`` holds the
+       window in bits 55:32 and ``rcv_nxt`` in bits 31:0. The top sends a command only when
+       none is outstanding.
+   * - ``cfg_rsp_valid``, ``cfg_rsp_found``, ``cfg_rsp_data[63:0]``
+     - out
+     - One-cycle pulse with the command's result, at most 32 cycles after the request.
+       ``cfg_rsp_found`` tells that the connection was set up when the command ran.
+   * - ``res_valid``, ``res_first``, ``res_data[207:0]``
+     - out
+     - A result in two beats on consecutive cycles, bits 207:0 first (``res_first`` high),
+       then bits 415:208, sent only under a link credit.
+   * - ``res_credit``
+     - in
+     - One-cycle pulse for every result entry that the top frees. The engine holds 2 link
+       credits after reset.
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, out
+     - Eight scan chains, stitched after synthesis. The RTL ties ``scan_out`` low.
+
+A result is ``{ack[319:0], dlv[95:0]}`` with the descriptor layouts of the interface
+document. The engine does not know its own number, so both ``conn`` fields carry the local
+index in bits 10:3 and zero in bits 2:0, and the top fills in the engine number.
+
+Memories
+~~~~~~~~
+
+One 256x64 SRAM holds the connection state and one 256x64 SRAM each range slot, so an
+engine has ``1 + RANGE_SLOTS`` macros (``fakeram_256x64``) behind the wrapper
+``rsp_sram_256x64``. The macro drives unknown data after any cycle with ``ce_in`` low, so
+the wrapper registers read data in the cycle after the read and holds it until the next
+read.
+
+.. list-table:: Memory words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - state
+     - 31:0
+     - ``rcv_nxt``
+   * - state
+     - 55:32
+     - window in bytes
+   * - state
+     - 58:56
+     - range count, 0 to ``RANGE_SLOTS``
+   * - state
+     - 63:59
+     - zero
+   * - range ``i``
+     - 31:0, 63:32
+     - left and right edge of the ``i``-th most recent range
+
+Slots are kept in recency order, so range slot 0 is always the most recent range and the
+SACK order is free. A word beyond the range count is never read as a range. Whether a
+connection is set up is kept in flops, one bit per local index, because the SRAMs have no
+reset and start at random. The core reset clears these bits.
+
+Schedule
+~~~~~~~~
+
+Cycles are counted from a segment's issue in cycle C0.
+
+.. list-table:: Segment schedule
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - C0
+     - Issue register loaded. All SRAMs read at the local index. Set-up bit looked up.
+   * - C1
+     - SRAM access
+   * - C2
+     - Read data registered in the wrappers. Forwarding selects the newest state.
+       Offsets from ``rcv_nxt`` of the segment and every range edge.
+   * - C3 to C8
+     - Range-insert unit and generator: classification, trim, touch flags, merge,
+       compaction, new state and both descriptors
+   * - C9
+     - Result register. State and range words written (``R`` = 9), counters counted,
+       result into the output queue
+   * - C10
+     - Write from the write buffer, where C9 met a read
+
+A segment issues at most once every 8 cycles, only while the output queue has an entry
+that no earlier operation has reserved, and never in a cycle in which a command issues.
+Because ``R`` is 9, a segment can read a connection before the previous segment's result is
+written. The SRAMs are single-port, so a read always wins, and a write that meets a read
+waits one cycle in the write buffer.
+
+The forwarding register ``F`` holds the last segment result that was formed: its index, its
+state and range words, a live bit and a pending-write bit. It is loaded from the result
+register at the end of C9 and is also the write buffer. An operation that reads the SRAMs
+takes, at its C2, the result register if that holds a live result for its index, else
+``F`` if ``F`` is live for its index, else the SRAM data. The words that it selected stay
+stable until its C8: the wrappers hold read data until the next read, which comes no
+earlier than seven cycles after issue, and ``F`` changes only when the next result is
+formed. The range unit therefore selects the held range edges again where it needs them
+instead of carrying them down the pipeline.
+
+The newest result for an index is always the one forwarded, because a segment's result is
+formed 9 cycles after its issue and every reading operation issues at least 7 cycles after
+the last segment. The only segment result that an operation can miss in the SRAM is that
+of the last segment, and it is found in the result register or in ``F``.
+
+Commands
+~~~~~~~~
+
+A command waits in the command register and issues in the first cycle that is at least 7
+cycles after the last segment issue, has no SRAM write due and no segment issuing. Cycle
+C7 of the last segment is always such a cycle, so a command waits at most 8 cycles and
+never takes a segment's slot or delays a segment.
+
+.. list-table:: Commands in the engine
+   :header-rows: 1
+
+   * - Command
+     - Memory
+     - Effect
+   * - ``setup``
+     - writes the state word in its issue cycle
+     - Sets the set-up bit. Kills the in-flight result of the last segment and ``F`` if they
+       hold the same index, so that neither overwrites the new state. Marks every segment of
+       that index in the engine's input register and ingress queue as discarded.
+   * - ``teardown``
+     - none
+     - Clears the set-up bit, kills and marks as ``setup`` does.
+   * - ``read_state``
+     - reads all SRAMs in its issue cycle
+     - Takes the forwarded words at its C2 and answers in C3.
+   * - ``read_counter``
+     - none
+     - Samples the counter two cycles after issue and answers in C3.
+
+A segment looks up its set-up bit and discard mark at issue. A discarded segment gets
+status 6, and one whose bit is clear gets status 5. Neither changes the state.
+
+Queues and credits
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Entries
+     - Sized from
+   * - ingress queue
+     - 8
+     - a train of 8 back-to-back segments to one engine at full rate
+   * - output queue
+     - 2
+     - the issue loop: an entry is reserved at issue and freed when the second beat
+       leaves, about 12 cycles later, against one issue every 8 cycles
+   * - top result buffer, per engine
+     - 2
+     - the link loop: the second beat arrives 2 cycles after the first, the entry may wait
+       7 cycles for round-robin at full load and its credit takes 2 cycles back, about 12
+       cycles against one result every 8
+
+With one segment every 8 cycles for each engine the subsystem takes 800 M segments/s, one
+per clock cycle. Full rate holds for any order of arrival in which each engine receives at
+most 8 segments in any 64 consecutive ones. The dispatcher is in order, so a segment for an
+engine without a credit holds up the segments behind it. Random indices at full load
+overload single engines from time to time, and the rate then falls below one per cycle.
+
+Range-insert unit
+~~~~~~~~~~~~~~~~~
+
+The unit works on offsets from ``rcv_nxt``. Every held edge and the trimmed segment lie in
+``[0, 2^24)``, so after the 32-bit subtractions of C2 the compares and the merge are 25 bits
+wide. The touched set and the merged interval follow the rules of the interface document,
+which need one pass only: held ranges never touch one another, so a range that touches the
+merged interval touches the segment. Compaction moves the untouched ranges, in their old
+order, behind the merged range (or to slot 0 when the front gap fills), and the new state
+word and the absolute edges of the merged range are formed last.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - dispatcher
+     - ``rsp_dispatch``
+     - Two-entry input skid buffer with ``seg_in_ready`` from a register, steering by
+       ``conn[2:0]``, 8 credits per engine, launch register toward the engines, discard
+       marks for setup and teardown
+   * - output arbiter
+     - ``rsp_out_arbiter``
+     - Two-entry result buffer per engine that assembles the two beats, one round-robin
+       arbiter per output port, output registers, link credits back to the engines
+   * - register block
+     - ``rsp_axil_regs``
+     - AXI4-Lite slave in ``axi_clk``
+   * - configuration bridge
+     - ``rsp_cfg_bridge``
+     - Commands from ``axi_clk`` to ``clk`` and responses back, timed as synchronous 2:1
+       paths, with the reset rules of the interface document
+   * - clock divider
+     - ``rsp_clock_divider``
+     - A clock gate enabled by the registered ``axi_phase``, opened by ``scan_en``
+   * - reset synchronizers
+     - ``rsp_reset_sync``
+     - Two flops per domain. Resets are synchronous inside.
+
+When the bridge passes a ``setup`` or ``teardown`` to an engine, the dispatcher marks the
+segments of that connection in its skid buffer and launch register as discarded, and the
+engine marks those in its input register and queue when the command issues. Together they
+cover every segment that was accepted before the command and has not issued, wherever it
+waits.
+
+Each engine returns its results in order, and each output port takes an engine's entries
+oldest first, so the descriptors of one connection leave in order. An entry is freed when
+both of its descriptors have left.
