@@ -265,3 +265,139 @@ waits.
 Each engine returns its results in order, and each output port takes an engine's entries
 oldest first, so the descriptors of one connection leave in order. An entry is freed when
 both of its descriptors have left.
+
+Latency
+-------
+
+A segment is counted from the cycle in which ``seg_in_valid`` and ``seg_in_ready`` are both
+high to the first cycle in which its ACK descriptor is valid at ``ack_out_valid``. The limit
+without contention is 20 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - skid buffer
+     - 1
+   * - launch register (engine pin)
+     - 1
+   * - engine input register (queue bypassed when empty)
+     - 1
+   * - issue register (C0) and SRAM read, read data registered (C2)
+     - 3
+   * - range-insert unit and generator (C3 to C8), result register (C9)
+     - 7
+   * - first beat on the result pins
+     - 1
+   * - second beat
+     - 1
+   * - far-end register of the second beat in the top, result buffer
+     - 2
+   * - output register
+     - 1
+   * - total
+     - 18
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+The engine starts at 54% utilization, counting standard cells and macros over the core. At
+the planned 27,000 cells (about 4,000 um2 in ASAP7) and five macros of 16.72 x 42 um
+(3,511 um2) that gives about 13,900 um2, or 120 x 116 um. The outline is computed from the
+first full-size synthesis and then fixed at RTL freeze. The five SRAMs stand in a row along
+the south edge with their pins (M4, on the macro's left side) facing a routing gap. The
+pipeline runs from the ingress pins on the north edge to the result pins on the east edge,
+and ``clk`` enters at the centre of the north edge. The engine routes on M1 to M5 and its
+power pins are on M5.
+
+Top
+~~~
+
+The engines stand in two rows of four. Row 1 is mirrored about the x axis, so every
+engine's north edge, with its clock, segment and configuration pins, faces the central
+channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Parts
+     - um
+   * - width
+     - west strip 20, four engines of 120, three channels of 10, east strip 30
+     - 560
+   * - height
+     - north margin 10, two engines of 116, central channel 12, south margin 12
+     - 266
+
+The west strip holds the dispatcher, the register block, the reset synchronizers, the
+divider and the clock trunk. The east strip holds the output arbiter with its 16 result
+entries (about 6,700 flops) and the output registers. Channels hold only buffers (clock,
+repeaters, hold). The stock tap insertion skips rows under 14 um beside macros, so the
+floorplan script places taps in the channels. Segments enter on the west edge, delivery and
+ACK descriptors leave on the east edge, the AXI4-Lite pins sit at the west end of the south
+edge, and ``clk`` sits at the south-west corner with the resets and ``axi_phase`` beside it.
+Scan ports are on the north edge.
+
+The top routes signals up to M7, and only M6 and M7 over the engines. The result buses of
+columns 0 to 2 cross the engines east of them on M6. With two beats, the busiest crossing
+(over column 3) carries three links of 211 bits, about 630, against about 1,800 M6 tracks
+per row (116 um at a 64 nm pitch). Full-width results would need about 1,260.
+
+Clocking
+--------
+
+``core_clk`` (1.25 ns) enters at ``clk`` in the south-west corner. ``axi_clk`` (2.5 ns) is
+the output of the divider's clock gate, which passes every other core pulse, so its edges
+coincide with core edges and the paths between the two clocks are timed as synchronous.
+In shift mode ``shift_clk`` (10 ns) runs on the same port and ``scan_en`` opens every clock
+gate.
+
+A scripted trunk runs north in the west strip to the central channel and east along it to
+the H-tree root at the centre of the engine array. The H-tree branches twice horizontally
+to the column centres and once vertically to the two engines of each column, whose clock
+pins face the central channel. The top's own tap is a ninth leg with the same wire and
+buffer stages as an engine leg, ending at the centre of the central channel, and it feeds a
+balanced tree toward the strips. Trunk and tree use M6 and M7 with double width and
+spacing.
+
+.. list-table:: Clock budgets at SS
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - pin to every tap
+     - 280
+   * - spread of the nine tap arrivals, SS and FF
+     - 15
+   * - top's tap to any flop or SRAM
+     - 300
+   * - engine clock pin to any flop or SRAM
+     - within 40 of the top's
+   * - insertion, pin to any flop or SRAM
+     - 600 (700 behind the divider)
+   * - skew across the hierarchy
+     - 100
+
+Engine-to-top paths diverge at the H-tree root, so 5% OCV on about 500 ps of uncommon
+clock costs roughly 25 ps of hold at FF. The partition budgets leave that margin.
+
+Power grid
+----------
+
+M8 and M9 carry power over the whole top and reach the engines' M5 straps through via
+stacks. The static IR limit of 3% per rail is shared as 2.0% for the top (from the bumps to
+the engine pins) and 1.0% inside the engine, with 2.5 mW for each SRAM macro.
+
+Scan
+----
+
+Every flop is a scan flop (ASAP7 SDFH, which has only QN, so chains invert), and every
+clock gate has a test enable driven by ``scan_en``. Each engine has 8 chains of at most
+800 flops (700 planned), stitched by location after global placement. The top has 16
+chains of its own (64 to 79), and every chain reaches a top port. In shift mode
+``scan_en`` is 1 and ``shift_clk`` runs at 10 ns.

@@ -1,0 +1,122 @@
+Design review
+=============
+
+The architecture plan was reviewed against the statement of work by reading, with concrete
+cases worked through it. A second set of cases was found later by reading the plan and the
+requirements. Each fault below gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Test names are testbench runs
+(``rsp_top_tb`` and ``rsp_engine_tb``, by their ``+test`` name), the protocol models in
+``formal/`` or flow runs.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - With one result buffer per engine, the result credit comes back about 16 cycles
+       after issue, so an engine takes one segment every 16 cycles (400 M segments/s).
+     - high
+     - Two-entry output queue in the engine, so the issue loop stays local, and a two-entry
+       buffer per engine in the top under a link credit. Depths derived in the
+       specification (Queues and credits).
+     - ``rsp_top_tb`` workload (figure ``bench_segment_rate_msps``, at least 800) and
+       arbiter (eight results meet at the arbiter in one cycle)
+   * - With ``R`` = 8, a segment's write meets the next segment's read in every pair at
+       full load, and with ``R`` = 9 when two segments issue exactly 9 cycles apart. The
+       single-port macro then returns the old word or loses the update.
+     - high
+     - ``R`` = 9, a read always wins, and the write waits one cycle in the forwarding
+       register, which forwarding covers.
+     - ``formal/rsp_pipeline.m``, ``rsp_engine_tb`` spacing (one connection and two
+       connections, 8, 9 and 10 cycles apart)
+   * - A configuration command that takes a segment slot delays every later segment of its
+       engine by 8 cycles for good, and four commands fill the ingress queue.
+     - medium
+     - Commands use SRAM cycles between segment issues, need no result credit and are
+       ordered with segments by issue cycle.
+     - ``rsp_top_tb`` config_load, ``rsp_engine_tb`` config_load, ``formal/rsp_pipeline.m``
+   * - A divider without reset is unknown in a four-state run. Reset by the core reset it
+       either stops ``axi_clk`` (so an AXI reset alone never reaches its synchronizer) or
+       runs it at full rate, and a core reset can shift its phase.
+     - high
+     - The divider is a clock gate enabled by the registered ``axi_phase`` input. It needs
+       no reset and runs through both resets.
+     - Four-state reset simulation (next stage), ``rsp_top_tb`` resets and axi_reset
+   * - With outputs held not ready, a command waits without bound, a core reset leaves the
+       master waiting for its response, and after an AXI reset the old response answers a
+       new read.
+     - high
+     - Commands answer in bounded time. A command outstanding at core reset gets SLVERR,
+       and after an AXI reset the slave waits until no command is outstanding.
+     - ``rsp_top_tb`` core_reset, axi_reset and resets
+   * - The SRAMs start at random, so a segment to a connection that was never set up is
+       taken as valid about half the time after reset.
+     - high
+     - One set-up bit per connection in flops, cleared by the core reset.
+     - ``rsp_engine_tb`` reset, ``rsp_top_tb`` core_reset (status 5, counted)
+   * - A clock tap for the top at the root arrives about 120 ps before the engine taps, and
+       the top's tree needs about 300 ps, not 200.
+     - high
+     - The top's tap is a ninth leg matched to the engine legs. Budgets of 280 ps to a tap,
+       300 ps below the top's tap, engine trees padded to within 40 ps.
+     - Clock trial on the placed top (next stage), tap arrival record at SS and FF
+   * - The kit's SRAM model ORs a write into the old word, so the project's own simulations
+       go wrong after any rewrite.
+     - medium
+     - The project's own model of ``fakeram_256x64`` overwrites, and is named as the
+       macro's model.
+     - ``rsp_engine_tb`` rewrite (a state word with fewer ones written and read back)
+   * - One reading took the output budgets from the clock pin, which leaves negative slack
+       behind about 580 ps of insertion.
+     - none
+     - No change. Budgets count from the mean clock arrival at the port registers.
+     - Sign-off ``sdc`` and ``clocks`` checks
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A segment waits in the ingress queue behind stalled outputs while its connection is
+       torn down and set up again for a new TCP connection. It then issues against the new
+       state and its old bytes are delivered.
+     - high
+     - A setup or teardown discards every segment of its connection that was accepted
+       before it and has not issued: the dispatcher marks those in its skid buffer and
+       launch register, the engine those in its input register and queue. They leave with
+       status 6.
+     - ``rsp_engine_tb`` config_load, ``rsp_top_tb`` config_load
+   * - Trains of eight segments to one engine, then eight to the next, meet an in-order
+       dispatcher with four credits per engine and reach about 213 M segments/s, while a
+       test that rotates over the engines still measures 800.
+     - high
+     - Eight ingress entries and credits per engine, sized from a train of eight. The
+       specification states the arrival pattern for which full rate holds.
+     - ``rsp_top_tb`` trains (figure ``train_rate_msps``, random indices reported as
+       ``random_rate_msps``)
+   * - I/O budgets with no clock reference cannot be met from the clock pin, and
+       ``axi_phase`` has no budget, so it can be taken one core cycle early.
+     - medium
+     - Budgets count from the mean clock arrival at the port registers, which the
+       integration notes state as a requirement on the neighbours' clock. ``axi_phase`` has
+       its own input budget against ``core_clk``.
+     - Sign-off ``sdc``, ``clocks`` and ``slack`` checks on the top
+   * - A state read in a free SRAM cycle shortly after a segment issue misses that
+       segment's result, and a setup there is overwritten by the segment's later write.
+     - high
+     - A command issues no earlier than 7 cycles after the last segment, when that
+       segment's result can be forwarded. A setup writes at once and kills the in-flight
+       result of its index, so the older write never lands.
+     - ``formal/rsp_pipeline.m``, ``rsp_engine_tb`` config_load
