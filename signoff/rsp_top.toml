@@ -1,0 +1,38 @@
+include = "signoff/rsp_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/rsp_top/results/asap7/rsp_top/base/1_synth.v"
+odb = "build/rsp_top/results/asap7/rsp_top/base/6_final.odb"
+gds = "build/rsp_top/results/asap7/rsp_top/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "rsp_engine"
+lef = "build/rsp_engine/abstract/rsp_engine.lef"
+gds = "build/rsp_engine/results/asap7/rsp_engine/base/6_final.gds"
+lib = { slow = "build/rsp_engine/abstract/rsp_engine_SS.lib", typical = "build/rsp_engine/abstract/rsp_engine_TT.lib", fast = "build/rsp_engine/abstract/rsp_engine_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rsp_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsp_top.shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "both resets come from outside and pass two-flop synchronizers"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
