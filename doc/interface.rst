@@ -213,10 +213,13 @@ position is taken as its offset from ``rcv_nxt``, read as a signed 32-bit number
 ranges always lie inside ``(rcv_nxt, rcv_nxt + wnd]``, never overlap and never touch. They
 are kept in recency order, the most recently created or extended range first.
 
-A segment ``[seq, seq + length)`` with offsets ``so = seq - rcv_nxt`` and
-``eo = so + length`` is handled as follows, in this order:
+A segment ``[seq, seq + length)`` has the start offset ``so = seq - rcv_nxt`` and the end
+offset ``eo = seq + length - rcv_nxt``, each taken modulo 2^32 and read as signed. A
+segment that starts just below 2^31 past ``rcv_nxt`` can therefore end at a negative
+offset, and it counts as old. It is handled as follows, in this order:
 
-#. If the connection is not set up, the status is 5. If the segment was discarded, it is 6.
+#. If the segment was discarded, the status is 6. Otherwise, if the connection is not set
+   up, it is 5.
 #. If ``length`` is zero or ``eo <= 0``, the status is 2 and nothing changes.
 #. The segment is trimmed to ``a = max(so, 0)`` and ``b = min(eo, wnd)``. If ``b <= a``,
    the status is 4 and nothing changes.
@@ -229,7 +232,8 @@ A segment ``[seq, seq + length)`` with offsets ``so = seq - rcv_nxt`` and
 #. Otherwise, if no range is touched and all ``RANGE_SLOTS`` slots are in use, the status
    is 3 and nothing changes.
 #. Otherwise the touched ranges are removed and ``M`` is inserted as the most recent range.
-   The status is 2 if one range already covered ``[a, b)``, else 1.
+   The status is 2 if one range already covered ``[a, b)``, else 1. A covered duplicate
+   therefore still moves its range to the front of the recency order.
 
 Ranges that were not touched keep their order. The ACK descriptor gives the new
 ``rcv_nxt``, the window, and the first ``min(count, 4)`` ranges in recency order, so with

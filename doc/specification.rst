@@ -216,13 +216,40 @@ overload single engines from time to time, and the rate then falls below one per
 Range-insert unit
 ~~~~~~~~~~~~~~~~~
 
-The unit works on offsets from ``rcv_nxt``. Every held edge and the trimmed segment lie in
-``[0, 2^24)``, so after the 32-bit subtractions of C2 the compares and the merge are 25 bits
-wide. The touched set and the merged interval follow the rules of the interface document,
+The unit works on offsets from ``rcv_nxt``. Every held edge lies in ``[0, 2^24)``, and so
+does the trimmed segment once it has passed the window check, so after the 32-bit
+subtractions of C2 the compares and the merge are 24 bits wide, with a flag for a start
+offset of 2^24 or more. The touched set and the merged interval follow the rules of the interface document,
 which need one pass only: held ranges never touch one another, so a range that touches the
 merged interval touches the segment. Compaction moves the untouched ranges, in their old
 order, behind the merged range (or to slot 0 when the front gap fills), and the new state
 word and the absolute edges of the merged range are formed last.
+
+.. list-table:: Range-insert stages
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - C2
+     - ``so = seq - rcv_nxt`` and the offsets of every range edge
+   * - C3
+     - ``eo``, the no-new-bytes flag, ``a = max(so, 0)``, edges against ``a``
+   * - C4
+     - ``b = min(eo, wnd)``
+   * - C5
+     - edges against ``b``, window drop
+   * - C6
+     - ranges in use, touched set, covered flag, full slots, status, kept-range mask
+   * - C7
+     - new slot of each kept range, new count, merged offsets
+   * - C8
+     - absolute merged edges and new ``rcv_nxt``, slot words with the merged range in
+       slot 0, both descriptors
+
+Each stage bank loads once per segment on its own valid and holds until the next segment,
+so later stages read earlier banks directly and only C2, C7 and C8 read the forwarded
+words. Slot words at or beyond the new count are written as zero, and the SACK blocks
+share their flops.
 
 Top
 ---
