@@ -394,8 +394,16 @@ Resets
        dropped. After the reset the slave accepts no access until no command is
        outstanding, at most 64 ``clk`` cycles.
 
-While ``rst_n`` is low, and for a few cycles after it rises, ``seg_in_ready``,
-``dlv_out_valid`` and ``ack_out_valid`` are low. While ``axi_aresetn`` is low,
-``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-``s_axi_rvalid`` are low. A descriptor offered when ``seg_in_ready`` first rises is
-accepted and handled. The two resets may overlap in any way.
+Both resets pass two synchronizer flops, so they act on the third edge of their clock
+after the pin falls. From then until 6 ``clk`` cycles after ``rst_n`` rises,
+``seg_in_ready``, ``dlv_out_valid`` and ``ack_out_valid`` are low, and a segment accepted in
+the cycles before the reset acted is lost like any other in flight. From the third
+``axi_clk`` edge after ``axi_aresetn`` falls, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A descriptor offered when
+``seg_in_ready`` first rises is accepted and handled, and so is an AXI access offered when
+the slave first accepts again. The two resets may overlap in any way.
+
+``CMD_STATUS`` bit 1 is set when an outstanding command is cut by a core reset and cleared
+by the next OKAY response. The core counts as in reset, for SLVERR and for ``CMD_STATUS``
+bit 2, until ``seg_in_ready`` can rise. A ``CMD_OP`` write with ``wstrb[0]`` clear gets
+OKAY and starts nothing.
