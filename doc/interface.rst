@@ -355,8 +355,8 @@ Where requests meet
    * - Segment and ``setup`` or ``teardown`` on one connection
      - A segment accepted before the ``CMD_OP`` write, whose ACK descriptor has not left by
        then, is either handled before the command or discarded (status 6). A segment
-       accepted after the response sees the new state. For a segment between the two, the
-       order is free.
+       accepted after the response sees the new state. A segment between the two is
+       handled before the command, discarded, or handled after it.
    * - Counter read while it counts
      - Counters count a segment when its result is formed. A read includes every segment
        whose descriptors left before the ``CMD_OP`` write and none accepted after its
