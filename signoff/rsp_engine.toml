@@ -2,9 +2,26 @@ include = "signoff/rsp_engine.limits.toml"
 design = "designs/rsp_engine.json"
 
 [files]
-synth = "build/rsp_engine/results/asap7/rsp_engine/base/1_synth.v"
+synth = "build/rsp_engine/results/asap7/rsp_engine/base/1_2_yosys.v"
 odb = "build/rsp_engine/results/asap7/rsp_engine/base/6_final.odb"
 gds = "build/rsp_engine/results/asap7/rsp_engine/base/6_final.gds"
+
+# Partition budgets, derived in the specification (Partition budgets)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [-0.025, 0.8]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [-0.025, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
 
 [[macro]]
 name = "fakeram_256x64"

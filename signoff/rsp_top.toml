@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/rsp_top/results/asap7/rsp_top/base/1_synth.v"
+synth = "build/rsp_top/results/asap7/rsp_top/base/1_2_yosys.v"
 odb = "build/rsp_top/results/asap7/rsp_top/base/6_final.odb"
 gds = "build/rsp_top/results/asap7/rsp_top/base/6_final.gds"
 

@@ -1,0 +1,35 @@
+# Engine abstract: the timing view of one corner, and the LEF
+
+set corner $::env(ABSTRACT_CORNER)
+set libraries [dict get {SS WC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES} $corner]
+foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# write_timing_model counts an input's driving cell into every arc from it, and
+# the top derates the view's arcs once more, so the view is written from the
+# functional constraints without driving cells or derates. scan_en is left free,
+# as in the flow, so that the view keeps the scan arcs.
+set source [open constraints/rsp_engine.func.sdc]
+set lines [split [read $source] "\n"]
+close $source
+set constraints [open $::env(ABSTRACT_DIR)/rsp_engine_$corner.sdc w]
+puts $constraints "set scan_enable_free 1"
+foreach line $lines {
+  if {![regexp {^(set_driving_cell|set_timing_derate) } $line]} {
+    puts $constraints $line
+  }
+}
+close $constraints
+read_sdc $::env(ABSTRACT_DIR)/rsp_engine_$corner.sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name rsp_engine_$corner -cell_name rsp_engine \
+  $::env(ABSTRACT_DIR)/rsp_engine_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/rsp_engine.lef
+}

@@ -1,0 +1,56 @@
+# Reassembly engine partition
+export DESIGN_NAME = rsp_engine
+export DESIGN_NICKNAME = rsp_engine
+export PLATFORM = asap7
+
+ENGINE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export ENGINE_FLOW = $(ENGINE_ROOT)/flow/rsp_engine
+export ENGINE_SCRIPTS = $(ENGINE_ROOT)/scripts
+
+# Sources
+export VERILOG_FILES = $(sort $(wildcard $(ENGINE_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(ENGINE_ROOT)/rtl/engine/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(ENGINE_FLOW)/flow.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# LVT comes first, so flops and clock buffers are LVT. Yosys would map every flop to
+# DFFHQx4, which has no scan twin, so it is barred here together with the
+# platform's own list (the platform file overwrites a plain assignment).
+export ASAP7_USE_VT = LVT RVT SLVT
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Floorplan
+export DIE_AREA = $(shell sed -n 's/^set die_area {\(.*\)}$$/\1/p' $(ENGINE_FLOW)/floorplan.tcl)
+export CORE_AREA = $(shell sed -n 's/^set core_area {\(.*\)}$$/\1/p' $(ENGINE_FLOW)/floorplan.tcl)
+export FOOTPRINT_TCL = $(ENGINE_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(ENGINE_SCRIPTS)/scan_swap.tcl
+export SCAN_CHAINS = 8
+export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(ENGINE_FLOW)/check_macros.tcl
+export TAPCELL_TCL = $(ENGINE_FLOW)/tapcell.tcl
+export PDN_TCL = $(ENGINE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(ENGINE_FLOW)/post_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/check_constraints.tcl
+export POST_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/placed.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5

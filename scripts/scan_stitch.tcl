@@ -1,0 +1,124 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+
+set chains $::env(SCAN_CHAINS)
+set first_chain 0
+if {[info exists ::env(SCAN_FIRST_CHAIN)]} {
+  set first_chain $::env(SCAN_FIRST_CHAIN)
+}
+set in_port scan_in
+if {[info exists ::env(SCAN_IN_PORT)]} {
+  set in_port $::env(SCAN_IN_PORT)
+}
+set out_port scan_out
+if {[info exists ::env(SCAN_OUT_PORT)]} {
+  set out_port $::env(SCAN_OUT_PORT)
+}
+set no_tail {}
+if {[info exists ::env(SCAN_NO_TAIL)]} {
+  set no_tail $::env(SCAN_NO_TAIL)
+}
+
+# Scan flops at their placed centres
+set flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![$inst isPlaced]} {
+    utl::error FLW 911 "Scan flop [$inst getName] is not placed."
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend flops [list $inst $x $y]
+}
+set count [llength $flops]
+if {$count < $chains} {
+  utl::error FLW 912 "Only $count scan flops for $chains chains."
+}
+
+# Each chain takes a vertical stripe of equal flop count and runs through it in
+# an even number of columns, down and up in turn, so that it starts and ends at
+# the north side where the scan ports are.
+set flops [lsort -integer -index 1 $flops]
+set orders {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set start [expr {$chain * $count / $chains}]
+  set end [expr {($chain + 1) * $count / $chains - 1}]
+  set stripe [lrange $flops $start $end]
+  set length [llength $stripe]
+
+  set width [expr {max(1, [lindex $stripe end 1] - [lindex $stripe 0 1])}]
+  set ys [lsort -integer [lmap flop $stripe { lindex $flop 2 }]]
+  set height [expr {max(1, [lindex $ys end] - [lindex $ys 0])}]
+  # The column count balances the climbs (columns times height) against the
+  # sideways hops (length times a third of the column width).
+  set columns [expr {2 * max(1, round(sqrt($length * double($width) / (3.0 * $height)) / 2))}]
+
+  set order {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set part [lrange $stripe [expr {$column * $length / $columns}] \
+      [expr {($column + 1) * $length / $columns - 1}]]
+    if {$column % 2 == 0} {
+      lappend order {*}[lsort -integer -decreasing -index 2 $part]
+    } else {
+      lappend order {*}[lsort -integer -increasing -index 2 $part]
+    }
+  }
+  set order [lmap flop $order { lindex $flop 0 }]
+
+  # A chain must not end on an instance that SCAN_NO_TAIL names.
+  set tail [expr {[llength $order] - 1}]
+  while {$tail > 0} {
+    set name [[lindex $order $tail] getName]
+    set bad 0
+    foreach pattern $no_tail {
+      if {[string match $pattern $name]} {
+        set bad 1
+      }
+    }
+    if {!$bad} {
+      break
+    }
+    set order [lreplace $order [expr {$tail - 1}] $tail [lindex $order $tail] [lindex $order [expr {$tail - 1}]]]
+    incr tail -1
+  }
+  lappend orders $order
+}
+
+# Connections: scan_in to the first SI, each QN to the next SI, the last QN to
+# scan_out. The tie logic that held scan_out low is left without loads.
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port_index [expr {$first_chain + $chain}]
+  set in_term [$block findBTerm "${in_port}\[$port_index\]"]
+  set out_term [$block findBTerm "${out_port}\[$port_index\]"]
+  if {$in_term eq "NULL" || $out_term eq "NULL"} {
+    utl::error FLW 913 "Scan ports of chain $port_index not found."
+  }
+
+  set previous [$in_term getNet]
+  set order [lindex $orders $chain]
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain_${port_index}_[$inst getName]"]
+      $output connect $previous
+    }
+  }
+  $out_term disconnect
+  $out_term connect $previous
+
+  puts $report "chain $port_index [llength $order]"
+  foreach inst $order {
+    puts $report "  [$inst getName]"
+  }
+  utl::info FLW 914 "Scan chain $port_index: [llength $order] flops."
+}
+close $report
+
+eliminate_dead_logic
