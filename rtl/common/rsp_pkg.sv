@@ -2,7 +2,7 @@
 package rsp_pkg;
 
   // Sizing
-  localparam int RANGE_SLOTS = 4;
+  localparam int RANGE_SLOTS = 5;
   localparam int ENGINES = 8;
   localparam int LOCAL_INDEX_BITS = 8;
   localparam int RESULT_BITS = 416;
