@@ -20,24 +20,67 @@
     "rtl/top/rsp_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_aresetn", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rsp_top_tb",
-    "files": ["sim/fakeram_256x64.v", "tb/rsp_ref_pkg.sv", "tb/rsp_top_tb.sv"],
+    "files": [
+      "sim/fakeram_256x64.v",
+      "tb/rsp_ref_pkg.sv",
+      "tb/rsp_top_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=trains", "+test=arbiter", "+test=backpressure", "+test=config_load",
-                 "+test=regs", "+test=core_reset", "+test=axi_reset", "+test=resets"]
+    "plusargs": [
+      "+test=workload",
+      "+test=trains",
+      "+test=arbiter",
+      "+test=backpressure",
+      "+test=config_load",
+      "+test=regs",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=resets",
+      "+test=backpressure +seed=2",
+      "+test=config_load +seed=3",
+      "+test=resets +seed=4"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rsp_model.py",
-  "macros": ["fakeram_256x64", "rsp_engine"],
+  "macros": [
+    "fakeram_256x64",
+    "rsp_engine"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rsp_top/config.mk", "sdc": ["constraints/rsp_top.func.sdc"]},
+  "flow": {
+    "config": "flow/rsp_top/config.mk",
+    "sdc": [
+      "constraints/rsp_top.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
