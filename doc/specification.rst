@@ -293,6 +293,42 @@ Each engine returns its results in order, and each output port takes an engine's
 oldest first, so the descriptors of one connection leave in order. An entry is freed when
 both of its descriptors have left.
 
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every engine port is a flop-to-flop crossing with one register on each side, so a budget
+only has to split 1,210 ps (the period less 40 ps of setup uncertainty) between the two
+levels. At SS in LVT a flop's clock-to-output is about 49 ps, a BUFx4 stage about 35 ps
+and the scan flop's setup 30 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the engine
+     - Reason
+   * - inputs, ``-max``
+     - 400 ps
+     - The top's flop beside the pin needs about 95 ps (clock-to-output, port buffer, under
+       20 um of wire). The engine keeps 810 ps and needs about 120.
+   * - outputs, ``-max``
+     - 800 ps
+     - The result bus crosses up to three engines and their channels (about 400 um of M6
+       with four or five repeaters) to the east strip, about 280 ps with the top's setup.
+       The engine keeps 410 ps and needs about 110.
+   * - outputs, ``-min``
+     - -25 ps
+     - Hold margin for 5% OCV on about 500 ps of clock that the engine and the top do not
+       share. The engine must hold its outputs 35 ps past its mean clock arrival (25 plus
+       10 of hold uncertainty), against about 42 ps of clock-to-output and buffer at FF.
+   * - inputs, ``-min``
+     - 0 ps
+     - The top's clock-to-output at FF (about 24 ps) is given no credit and serves as the
+       same margin inbound.
+   * - scan ports, shift mode
+     - 4,000 ps each way
+     - Scan ports reach top ports with no flop between, so each side gets 40% of 10 ns.
+
 Latency
 -------
 
@@ -332,14 +368,36 @@ Floorplan
 Engine
 ~~~~~~
 
-The engine starts at 54% utilization, counting standard cells and macros over the core. At
-the planned 27,000 cells (about 4,000 um2 in ASAP7) and five macros of 16.72 x 42 um
-(3,511 um2) that gives about 13,900 um2, or 120 x 116 um. The outline is computed from the
-first full-size synthesis and then fixed at RTL freeze. The five SRAMs stand in a row along
-the south edge with their pins (M4, on the macro's left side) facing a routing gap. The
-pipeline runs from the ingress pins on the north edge to the result pins on the east edge,
-and ``clk`` enters at the centre of the north edge. The engine routes on M1 to M5 and its
-power pins are on M5.
+The engine starts at 54% utilization, counting standard cells and macros over the core. With
+RANGE_SLOTS at 5 the first full-size synthesis gave 21,614 cells (2,880 um2) and six macros of
+16.72 x 42 um (4,213 um2), which call for a core of 13,135 um2. The outline is fixed at RTL
+freeze.
+
+The six SRAMs stand in a row along the south edge. Each macro has its 139 signal pins on its
+left side on M4 and obstructs M1 to M4 over its whole area, so every one of these nets leaves
+the row upward through the gap beside the pins, on M3 and M5 (about 42 tracks per um beside
+the supply straps). The macros therefore stand in pairs: the first of a pair is mirrored (MY)
+so that both face one shared gap, and the pairs stand back to back, flush with the west and
+east core edges. A square core (114.6 um) would leave gaps with fewer tracks than nets, so the
+core is widened until each of the three gaps is 8.6 um. Its 278 nets then take about 76% of
+the tracks, and the hold buffers for the SRAM inputs (about five for each of 74 inputs) fill a
+sixth of the gap between the 0.5 um keep-outs.
+
+.. list-table:: Engine outline
+   :header-rows: 1
+
+   * - Item
+     - um
+   * - core, width
+     - 126.144 (six macros of 16.72 and three gaps of 8.608)
+   * - core, height
+     - 103.68 (54.2% utilization)
+   * - die
+     - 127.224 x 104.76 (a margin of 0.54)
+
+The pipeline runs from the ingress pins on the north edge to the result pins on the east
+edge, above the SRAM row, and ``clk`` enters at the centre of the north edge. The engine
+routes on M1 to M5 and its power pins are on M5.
 
 Top
 ~~~
