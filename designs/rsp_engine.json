@@ -42,11 +42,13 @@
       "+test=directed",
       "+test=vectors",
       "+test=spacing",
+      "+test=edges",
       "+test=config_load",
       "+test=rewrite",
       "+test=backpressure",
       "+test=reset",
       "+test=workload",
+      "+test=counters",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

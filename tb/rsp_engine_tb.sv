@@ -101,6 +101,7 @@ module rsp_engine_tb;
     int        select;
     bit [55:0] data;
     longint    request_cycle;
+    longint    response_cycle;
     int        lower;
     bit        prior_set_up;
     bit        answered;
@@ -253,18 +254,11 @@ module rsp_engine_tb;
     return {ack, dlv};
   endfunction
 
-  function automatic bit [415:0] outcome_not_set_up(conn_t c, segment_t s);
-    c.set_up = 1'b0;
-    return outcome(c, s, 1'b0);
-  endfunction
-
-  // A discard gives status 6. The set-up check comes first in the rule order, so a segment
-  // discarded by a teardown may also read as status 5.
+  // A discard gives status 6, also after a teardown
   function automatic bit discard_matches(segment_t s, bit [415:0] actual);
     conn_t c;
     c = model[s.index];
-    if (actual == outcome(c, s, 1'b1)) return 1'b1;
-    return !c.set_up && actual == outcome_not_set_up(c, s);
+    return actual == outcome(c, s, 1'b1);
   endfunction
 
   function automatic bit discard_allowed(segment_t s, int id);
@@ -468,6 +462,7 @@ module rsp_engine_tb;
     last_found = found;
     last_response = result;
     c.answered = 1'b1;
+    c.response_cycle = cycle;
     c.sent_at_response = sent;
     c.found = found;
     c.result = result;
@@ -1445,6 +1440,334 @@ module rsp_engine_tb;
     wait_idle();
   endtask
 
+  // Issue timing, learned on an idle engine. A segment on the pins in cycle S issues in
+  // S + 2, as the latency table gives, and seg_credit follows its issue by credit_offset.
+  // A command issues command_lead cycles after its request when nothing holds it back and
+  // answers response_delay cycles after its issue.
+  int credit_offset;
+  int command_lead;
+  int response_delay;
+
+  task automatic learn_issue_timing(int index);
+    command_t c;
+    longint   request_at;
+    longint   sent_at;
+    int       idle_latency;
+
+    wait_idle();
+    wait_cycles(4);
+    request_at = cycle;
+    c = drive_command(OP_READ_COUNTER, 0, 0, 0);
+    next_cycle();
+    while (outstanding == c) next_cycle();
+    idle_latency = int'(c.response_cycle - request_at);
+
+    // Requested together with a segment, the command must wait for C7 of that segment
+    wait_idle();
+    wait_cycles(4);
+    log_credits = 1'b1;
+    credit_log.delete();
+    sent_at = cycle;
+    drive_segment(segment_word(index, model[index].rcv_nxt + 5000, 10), 1'b0, NO_STATUS);
+    c = drive_command(OP_READ_COUNTER, 0, 1, 0);
+    next_cycle();
+    while (outstanding == c) next_cycle();
+    wait_idle();
+    log_credits = 1'b0;
+    credit_offset = int'(credit_log[0] - (sent_at + 2));
+    response_delay = int'(c.response_cycle - (sent_at + 2 + 7));
+    command_lead = idle_latency - response_delay;
+    $display("issue timing: seg_credit %0d cycles after issue, a command issues %0d cycles after its request and answers %0d after its issue",
+             credit_offset, command_lead, response_delay);
+    if (credit_offset < 0 || response_delay < 1 || command_lead < 1 || command_lead > 9) begin
+      fail($sformatf("issue timing out of range: credit %0d, command %0d, response %0d",
+                     credit_offset, command_lead, response_delay));
+    end
+  endtask
+
+  // Operations placed at exact issue cycles, counted from the issue of the first segment.
+  // A command's request is placed as if it issued at request_at, and it must issue at at.
+  typedef struct {
+    int        at;
+    int        request_at;
+    bit        is_command;
+    bit [2:0]  op;
+    int        index;
+    int        select;
+    bit [55:0] data;
+    bit [95:0] seg;
+    int        expect_status;
+  } timed_t;
+
+  timed_t   plan [$];
+  command_t planned_command;
+
+  function automatic void plan_segment(int at, bit [95:0] seg, int expect_status = NO_STATUS);
+    timed_t item;
+    item.at = at;
+    item.request_at = at;
+    item.is_command = 1'b0;
+    item.op = 3'd0;
+    item.index = int'(seg[58:51]);
+    item.select = 0;
+    item.data = '0;
+    item.seg = seg;
+    item.expect_status = expect_status;
+    plan.push_back(item);
+  endfunction
+
+  function automatic void plan_command(int request_at, int at, bit [2:0] op, int index, int select = 0,
+                                       bit [55:0] data = '0);
+    timed_t item;
+    item.at = at;
+    item.request_at = request_at;
+    item.is_command = 1'b1;
+    item.op = op;
+    item.index = index;
+    item.select = select;
+    item.data = data;
+    item.seg = '0;
+    item.expect_status = NO_STATUS;
+    plan.push_back(item);
+  endfunction
+
+  function automatic longint pin_offset(timed_t item);
+    return item.is_command ? longint'(item.request_at - command_lead) : longint'(item.at - 2);
+  endfunction
+
+  task automatic run_plan(string name);
+    longint first;
+    longint start;
+    int     left;
+    int     segment_number;
+
+    wait_idle();
+    wait_cycles(6);
+    first = 0;
+    foreach (plan[i]) if (pin_offset(plan[i]) < first) first = pin_offset(plan[i]);
+    start = cycle - first;
+    log_credits = 1'b1;
+    credit_log.delete();
+    planned_command = null;
+    left = plan.size();
+    while (left > 0) begin
+      foreach (plan[i]) begin
+        if (start + pin_offset(plan[i]) == cycle) begin
+          if (plan[i].is_command) begin
+            if (outstanding != null) fail($sformatf("%s: two commands in one plan", name));
+            else planned_command = drive_command(plan[i].op, plan[i].index, plan[i].select, plan[i].data);
+          end
+          else begin
+            drive_segment(plan[i].seg, 1'b0, plan[i].expect_status);
+          end
+          left--;
+        end
+      end
+      next_cycle();
+    end
+    while (outstanding != null) next_cycle();
+    wait_idle();
+    log_credits = 1'b0;
+
+    // Every operation issued where the case needs it
+    segment_number = 0;
+    foreach (plan[i]) begin
+      if (plan[i].is_command) begin
+        if (planned_command == null || !planned_command.answered) begin
+          fail($sformatf("%s: command not answered", name));
+        end
+        else if (planned_command.response_cycle - response_delay != start + plan[i].at) begin
+          fail($sformatf("%s: command issued at %0d, the case needs %0d", name,
+                         planned_command.response_cycle - response_delay - start, plan[i].at));
+        end
+      end
+      else begin
+        if (segment_number >= credit_log.size()) begin
+          fail($sformatf("%s: segment %0d has no credit", name, segment_number));
+        end
+        else if (credit_log[segment_number] - credit_offset != start + plan[i].at) begin
+          fail($sformatf("%s: segment %0d issued at %0d, the case needs %0d", name, segment_number,
+                         credit_log[segment_number] - credit_offset - start, plan[i].at));
+        end
+        segment_number++;
+      end
+    end
+    plan.delete();
+  endtask
+
+  // Set up with two held ranges, so that a segment uses every state and range word
+  task automatic prepare(int index, bit [31:0] base);
+    setup_connection(index, base, 60000);
+    segment_now(index, base + 1000, 100, 1);
+    segment_now(index, base + 3000, 200, 1);
+  endtask
+
+  task automatic check_state(string name, int index);
+    for (int select = 0; select <= 3; select++) begin
+      check_read(name, OP_READ_STATE, index, select, model[index].set_up, state_of(index, select));
+    end
+  endtask
+
+  function automatic void check_answer(string name, int index, int select);
+    if (planned_command == null || planned_command.result != state_of(index, select)) begin
+      fail($sformatf("%s: read_state of %0d select %0d gave %h, wanted %h", name, index, select,
+                     (planned_command == null) ? 64'd0 : planned_command.result, state_of(index, select)));
+    end
+  endfunction
+
+  // Commands and segments of one or two connections at the cycles where forwarding, the
+  // write buffer, kills and discard marks meet
+  task automatic test_edges();
+    int        x;
+    int        y;
+    bit [31:0] base;
+    bit [31:0] fresh;
+    bit [2:0]  op;
+
+    x = 60;
+    y = 61;
+    base = 32'h1000_0000;
+    fresh = 32'h2000_0000;
+    prepare(x, base);
+    learn_issue_timing(x);
+
+    // Setup or teardown at C7 of A, then B of the same connection. At C8 B waits in the
+    // input register when the command issues, so it is discarded. At C9 it arrives after
+    // the command and sees the new state, not A's killed result.
+    for (int kind = 0; kind < 2; kind++) begin
+      op = (kind == 0) ? OP_SETUP : OP_TEARDOWN;
+      for (int gap = 8; gap <= 9; gap++) begin
+        prepare(x, base);
+        plan_segment(0, segment_word(x, base + 1100, 100), 1);
+        plan_command(7, 7, op, x, 0, {24'd40000, fresh});
+        plan_segment(gap, segment_word(x, fresh, 100), (gap == 8) ? 6 : (kind == 0) ? 0 : 5);
+        run_plan($sformatf("command %0d at C7, segment at C%0d", op, gap));
+        check_state("after the command at C7", x);
+        if (kind == 0) begin
+          segment_now(x, fresh + ((gap == 8) ? 0 : 100), 50, 0);
+          check_last("after the setup at C7", 0, fresh + ((gap == 8) ? 0 : 100), 50, fresh + ((gap == 8) ? 50 : 150), 0);
+        end
+        else begin
+          segment_now(x, base, 10, 5);
+        end
+      end
+    end
+
+    // A's write has landed and F holds A. A setup requested for C9, where A writes, issues
+    // at C10 and kills F, so B sees the setup state. B in the input register at C10 is
+    // discarded. A setup of another connection leaves A in place.
+    for (int variant = 0; variant < 3; variant++) begin
+      prepare(x, base);
+      prepare(y, base + 32'h0100_0000);
+      plan_segment(0, segment_word(x, base + 1100, 100), 1);
+      plan_command(9, 10, OP_SETUP, (variant == 2) ? y : x, 0, {24'd30000, fresh});
+      plan_segment((variant == 1) ? 11 : 12, segment_word(x, (variant == 2) ? base : fresh, 100),
+                   (variant == 1) ? 6 : 0);
+      run_plan($sformatf("setup at C10 with F holding A, variant %0d", variant));
+      check_state("after the setup at C10", x);
+      check_state("after the setup at C10", y);
+    end
+
+    // A of x, then a segment of y at C9 that defers A's write, then read_state of x at
+    // C16, C17 and C19 (C18 is y's write)
+    for (int variant = 0; variant < 3; variant++) begin
+      prepare(x, base);
+      prepare(y, base + 32'h0200_0000);
+      plan_segment(0, segment_word(x, base + 1100, 100), 1);
+      plan_segment(9, segment_word(y, base + 32'h0200_0000 + 3150, 100), 1);
+      plan_command((variant == 0) ? 16 : (variant == 1) ? 17 : 18, (variant == 0) ? 16 : (variant == 1) ? 17 : 19,
+                   OP_READ_STATE, x, variant % 2 + 1);
+      run_plan($sformatf("read_state behind a deferred write, variant %0d", variant));
+      check_answer("read_state behind a deferred write", x, variant % 2 + 1);
+      check_state("after the deferred write", x);
+    end
+
+    // Segments of x at C0 and C8, read_state of x at C15 takes the second result from the
+    // result register
+    for (int select = 0; select < 2; select++) begin
+      prepare(x, base);
+      plan_segment(0, segment_word(x, base + 1100, 100), 1);
+      plan_segment(8, segment_word(x, base, 1000), 0);
+      plan_command(15, 15, OP_READ_STATE, x, select);
+      run_plan("read_state at C7 of the second segment");
+      check_answer("read_state at C7 of the second segment", x, select);
+    end
+
+    // read_state of y at C7 of A reads the SRAMs while A still uses its read data
+    for (int select = 0; select < 3; select++) begin
+      prepare(x, base);
+      prepare(y, base + 32'h0300_0000);
+      plan_segment(0, segment_word(x, base + 1050, 2000), 1);
+      plan_command(7, 7, OP_READ_STATE, y, select);
+      run_plan("read_state of another connection at C7");
+      check_answer("read_state of another connection at C7", y, select);
+      check_state("after read_state at C7", x);
+    end
+
+    // Teardown of y at C7 keeps A's result and F for x
+    prepare(x, base);
+    prepare(y, base + 32'h0400_0000);
+    plan_segment(0, segment_word(x, base + 1100, 100), 1);
+    plan_command(7, 7, OP_TEARDOWN, y);
+    plan_segment(9, segment_word(x, base + 1200, 100), 1);
+    run_plan("teardown of another connection at C7");
+    check_state("after teardown of another connection", x);
+    check_state("after teardown of another connection", y);
+  endtask
+
+  // Window drops past two carries into the upper half of the counters, read exactly at
+  // each carry and at random points under full load
+  task automatic window_drops(int index, bit [31:0] base, int count);
+    int number;
+    number = 0;
+    while (number < count) begin
+      while (segment_credits <= 0) next_cycle();
+      drive_segment(segment_word(index, base + 32'(number % 64), 10), 1'b0, 4);
+      number++;
+      if (outstanding == null && chance(2)) void'(drive_command(OP_READ_COUNTER, 0, random_range(0, 4), 0));
+      next_cycle();
+    end
+  endtask
+
+  task automatic counter_stop(string name);
+    bit [31:0] expected [5];
+    wait_idle();
+    expected = counters;
+    for (int select = 0; select < 5; select++) begin
+      check_read(name, OP_READ_COUNTER, 0, select, 1'b0, 64'(expected[select]));
+    end
+  endtask
+
+  task automatic test_counters();
+    int        w;
+    bit [31:0] base;
+    int        carries [2];
+    w = 9;
+    base = 32'h00C0_FFEE;
+    setup_connection(w, base, 24'd0);
+    setup_connection(12, 500, 1000);
+
+    // A few of the other kinds, so that every counter holds a value
+    segment_now(w, base, 0, 2);
+    segment_now(13, base, 10, 5);
+    segment_now(12, 400, 50, 2);
+    counter_stop("before the drops");
+
+    carries = '{65536, 131072};
+    foreach (carries[i]) begin
+      window_drops(w, base, carries[i] - 1 - int'(counters[2]));
+      counter_stop($sformatf("%0d window drops", carries[i] - 1));
+      window_drops(w, base, 1);
+      counter_stop($sformatf("%0d window drops", carries[i]));
+      window_drops(w, base, 1);
+      counter_stop($sformatf("%0d window drops", carries[i] + 1));
+    end
+    window_drops(w, base, 300);
+    segment_now(13, base, 10, 5);
+    counter_stop("after the drops");
+    if (counters[2] != 32'(131072 + 301)) fail($sformatf("bench counted %0d window drops", counters[2]));
+  endtask
+
   // Run
   initial begin
     cycle = 0;
@@ -1472,7 +1795,7 @@ module rsp_engine_tb;
     if (!$value$plusargs("test=%s", test)) test = "directed";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
-    max_cycles = (test == "random") ? 100000 : 40000;
+    max_cycles = (test == "counters") ? 1200000 : (test == "random") ? 100000 : 40000;
     idle_inputs();
 
     reset_engine(RESET_CYCLES + 4);
@@ -1492,6 +1815,11 @@ module rsp_engine_tb;
         test_reset();
       end
       "workload": test_workload();
+      "edges": test_edges();
+      "counters": begin
+        judge_timing = 1'b0;
+        test_counters();
+      end
       "random": begin
         judge_timing = 1'b0;
         test_random();

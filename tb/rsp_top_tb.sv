@@ -12,6 +12,7 @@ module rsp_top_tb;
   localparam int CUT_WINDOW = 7;
   localparam int CMD_LIMIT = 65;
   localparam int RECOVERY_LIMIT = 32;
+  localparam int READY_EDGE = 6;
   localparam int AXI_REOPEN_LIMIT = 80;
   localparam int HISTORY = 48;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
@@ -123,6 +124,16 @@ module rsp_top_tb;
     rng = rng ^ (rng >> 7);
     rng = rng ^ (rng << 17);
     return rng[63:32];
+  endfunction
+
+  // Noise for bus fields that are not valid, apart from the stimulus sequence
+  bit [63:0] noise_state;
+
+  function automatic bit [31:0] noise32();
+    noise_state = noise_state ^ (noise_state << 13);
+    noise_state = noise_state ^ (noise_state >> 7);
+    noise_state = noise_state ^ (noise_state << 17);
+    return noise_state[63:32];
   endfunction
 
   function automatic int rnd(input longint n);
@@ -440,16 +451,6 @@ module rsp_top_tb;
           disc = 1;
           keep = st;
           break;
-        end
-        if (!st.set_up) begin
-          t = st;
-          ref_segment(t, segs[id].data, 1'b0, range_slots, ed, ea);
-          if (ed == od && ea == oa) begin
-            chosen = q;
-            disc = 1;
-            keep = st;
-            break;
-          end
         end
       end
     end
@@ -842,8 +843,16 @@ module rsp_top_tb;
         if (dlv_out_valid) fail("dlv_out_valid high while the core is in reset");
         if (ack_out_valid) fail("ack_out_valid high while the core is in reset");
       end
+      // seg_in_ready is low for the 6 clk cycles after rst_n rises and high in the next
       if (core_state == CORE_RECOVER) begin
-        if (seg_in_ready) core_state = CORE_RUN;
+        if (seg_in_ready) begin
+          if (cycle - core_release_edge != READY_EDGE)
+            fail($sformatf("seg_in_ready rose in clk cycle %0d after rst_n rose, expected %0d",
+                           cycle - core_release_edge + 1, READY_EDGE + 1));
+          core_state = CORE_RUN;
+        end
+        else if (cycle - core_release_edge == READY_EDGE)
+          fail($sformatf("seg_in_ready still low in clk cycle %0d after rst_n rose", READY_EDGE + 1));
         else if (cycle - core_release_edge > RECOVERY_LIMIT)
           fail("seg_in_ready did not rise after the core reset");
       end
@@ -1152,6 +1161,16 @@ module rsp_top_tb;
     endcase
   endfunction
 
+  // The slave must ignore address and data while their valid is low
+  always @(negedge clk) begin
+    if (!s_axi_awvalid) s_axi_awaddr = 8'(noise32());
+    if (!s_axi_wvalid) begin
+      s_axi_wdata = noise32();
+      s_axi_wstrb = 4'(noise32());
+    end
+    if (!s_axi_arvalid) s_axi_araddr = 8'(noise32());
+  end
+
   always @(negedge clk) begin
     item_t it;
     axi_phase = ~axi_phase;
@@ -1256,7 +1275,7 @@ module rsp_top_tb;
   // inlines every task at each call and the bus code would otherwise be copied hundreds of
   // times.
 
-  typedef enum int {REQ_WRITE, REQ_READ, REQ_REGS, REQ_CMD, REQ_PROBE, REQ_OVERLAP} req_kind_t;
+  typedef enum int {REQ_WRITE, REQ_READ, REQ_REGS, REQ_CMD, REQ_PROBE, REQ_OVERLAP, REQ_OP_READ} req_kind_t;
   typedef enum int {ROLE_PLAIN, ROLE_REG, ROLE_CMD, ROLE_FOLLOW} role_t;
 
   typedef struct {
@@ -1450,6 +1469,51 @@ module rsp_top_tb;
       fail($sformatf("read %s the write returned %h", read_first ? "before" : "after", data));
   endtask
 
+  // A command write with a read of CMD_OP offered in the same cycle and held until the
+  // slave takes it, before or after the command. The read must give zero either way.
+  task automatic axi_op_overlap(input bit [31:0] code, output int resp);
+    bit b_done;
+    bit r_done;
+    bit [31:0] data;
+    int t;
+    resp = RESP_NONE;
+    axi_step();
+    s_axi_awaddr = ADDR_OP;
+    s_axi_awvalid = 1;
+    s_axi_wdata = code;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1;
+    s_axi_araddr = ADDR_OP;
+    s_axi_arvalid = 1;
+    s_axi_rready = 1;
+    s_axi_bready = 1;
+    b_done = 0;
+    r_done = 0;
+    data = 0;
+    t = 0;
+    while (!(b_done && r_done) && t < 300) begin
+      axi_step();
+      t++;
+      if (aw_hs) s_axi_awvalid = 0;
+      if (w_hs) s_axi_wvalid = 0;
+      if (ar_hs) s_axi_arvalid = 0;
+      if (r_hs) begin
+        r_done = 1;
+        data = r_data;
+        s_axi_rready = 0;
+        if (r_resp != 2'b00) fail($sformatf("read of CMD_OP beside a command gave response %0d", r_resp));
+      end
+      if (b_hs) begin
+        b_done = 1;
+        resp = int'(b_resp);
+        s_axi_bready = 0;
+      end
+    end
+    axi_idle_bus();
+    if (!(b_done && r_done)) fail("command write and CMD_OP read did not both complete");
+    else if (data !== 0) fail($sformatf("CMD_OP read %h beside a command", data));
+  endtask
+
   function automatic op_t make_op(input bit write, input bit [7:0] addr, input bit [31:0] data, input role_t role);
     op_t op;
     op.write = write;
@@ -1559,7 +1623,7 @@ module rsp_top_tb;
           ops.push_back(op);
         end
         REQ_REGS: plan_regs(ops, rq.conn, rq.seq, rq.window, rq.select);
-        REQ_CMD, REQ_PROBE: begin
+        REQ_CMD, REQ_PROBE, REQ_OP_READ: begin
           plan_regs(ops, rq.conn, rq.seq, rq.window, rq.select);
           ops.push_back(make_op(1, ADDR_OP, 32'(rq.op), ROLE_CMD));
           if (rq.follow) begin
@@ -1578,7 +1642,11 @@ module rsp_top_tb;
         op = ops[n];
         if (op.role == ROLE_FOLLOW && (cmd_resp != RESP_OKAY || !follow_ok)) break;
         if (op.role == ROLE_CMD) last_cmd = -1;
-        axi_xfer(op, resp, rdata);
+        if (op.role == ROLE_CMD && rq.kind == REQ_OP_READ) begin
+          axi_op_overlap(op.data, resp);
+          rdata = 0;
+        end
+        else axi_xfer(op, resp, rdata);
         got.push_back(rdata);
         if (op.role == ROLE_REG && resp != RESP_OKAY) fail($sformatf("write to %h gave response %0d", op.addr, resp));
         if (op.role == ROLE_CMD) begin
@@ -1590,13 +1658,13 @@ module rsp_top_tb;
         rs.data = rdata;
         n++;
       end
-      if (rq.kind == REQ_CMD || rq.kind == REQ_PROBE) begin
+      if (rq.kind == REQ_CMD || rq.kind == REQ_PROBE || rq.kind == REQ_OP_READ) begin
         rs.resp = cmd_resp;
         if (rq.expect_okay && cmd_resp != RESP_OKAY)
           fail($sformatf("command %0d on conn %0d gave response %0d", rq.op, rq.conn, cmd_resp));
         if (cmd_resp == RESP_OKAY && rq.follow && follow_ok) begin
           if (cmd_id < 0) fail("command write not seen by the monitor");
-          else if (rq.kind == REQ_CMD)
+          else if (rq.kind != REQ_PROBE)
             finish_cmd(rq.op, rq.conn, cmd_id, got[got.size() - 3], got[got.size() - 2], got[got.size() - 1]);
           else finish_probe(rq.id, cmd_id, got[got.size() - 3], got[got.size() - 2], got[got.size() - 1]);
         end
@@ -1709,6 +1777,18 @@ module rsp_top_tb;
     rq.follow = follow;
     axi_request(rq, rs);
     resp = rs.resp;
+  endtask
+
+  task automatic run_cmd_with_op_read(input int op, input int conn, input int select);
+    req_t rq;
+    rsp_t rs;
+    rq = blank_req(REQ_OP_READ);
+    rq.op = op;
+    rq.conn = conn;
+    rq.seq = reg_seq;
+    rq.window = reg_window[23:0];
+    rq.select = select;
+    axi_request(rq, rs);
   endtask
 
   task automatic resolve_optional(input int id);
@@ -2296,6 +2376,31 @@ module rsp_top_tb;
     if (data[0] !== 1'b1) fail("CMD_OP write without strobe 0 tore the connection down");
     read_expect(ADDR_OP, 0, "CMD_OP read back");
 
+    // Reads of CMD_OP before, beside and after commands give zero and start nothing
+    send(make_seg(c, 32'h0000_1010, 30));
+    drain();
+    for (int i = 0; i < 8; i++) begin
+      read_expect(ADDR_OP, 0, "CMD_OP before a command");
+      case (i % 4)
+        0: run_cmd_with_op_read(OP_READ_STATE, c, i % 3);
+        1: run_cmd_with_op_read(OP_READ_COUNTER, c, i % 5);
+        2: run_cmd_with_op_read(OP_SETUP, c, 0);
+        default: run_cmd_with_op_read(OP_READ_STATE, c, 0);
+      endcase
+      read_ok(ADDR_RESULT_LO, lo);
+      read_ok(ADDR_RESULT_HI, hi);
+      read_ok(ADDR_STATUS, status);
+      read_expect(ADDR_OP, 0, "CMD_OP after a command");
+      read_expect(ADDR_RESULT_LO, lo, "RESULT_LO after a read of CMD_OP");
+      read_expect(ADDR_RESULT_HI, hi, "RESULT_HI after a read of CMD_OP");
+      read_expect(ADDR_STATUS, status, "CMD_STATUS after a read of CMD_OP");
+      read_state(c, 0);
+      if (i % 4 == 2) begin
+        send(make_seg(c, reg_seq, 40));
+        drain();
+      end
+    end
+
     // Commands and their results
     for (int s = 0; s < 8; s++) read_state(c, s);
     send(make_seg(c, 32'h0000_1100, 50));
@@ -2732,6 +2837,7 @@ module rsp_top_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
     rng = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    noise_state = 64'hD1B5_4A32_D192_ED03 ^ 64'(seed);
     void'(rnd32());
     case (test_name)
       "regs": watchdog_cycles = 40000;
