@@ -6,9 +6,13 @@ export TMPDIR := /tmp
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci test-model lock bench-engine bench-top mutants-engine mutants-top model signoff
+.PHONY: all ci xcheck scan-shift test-model lock bench-engine bench-top mutants-engine mutants-top model signoff
 
 all: ci
+
+# Checks of every landing
+ci:
+	bash scripts/ci.sh
 
 # Reference model
 test-model:
@@ -23,6 +27,14 @@ bench-engine:
 
 bench-top:
 	$(SIGNOFF) run signoff/rsp_top.toml --only lock,design,bench
+
+# Own checks on the netlists
+xcheck:
+	bash scripts/run_xcheck.sh rsp_engine
+	bash scripts/run_xcheck.sh rsp_top
+
+scan-shift:
+	bash scripts/run_scan_shift.sh rsp_engine 8
 
 # Protocol models, outside CI
 model:
