@@ -11,8 +11,8 @@ SYNTH_UTILIZATION = 54.0
 SYNTH_UTILIZATION_TOLERANCE = 1.5
 PLACED_UTILIZATION_MAX = 65.0
 SRAM_MASTER = "fakeram_256x64"
-SRAM_ORIENTATION = "R0"
-SRAM_GAP_MIN_UM = 4.0
+SRAM_ORIENTATIONS = ("MY", "R0")
+SRAM_GAP_MIN_UM = 7.5
 SRAM_KEEPOUT_UM = 0.5
 CLOCK_CENTRE_TOLERANCE_UM = 1.0
 CHAIN_MAX = 800
@@ -129,6 +129,12 @@ def check_utilization(report, block, dbu, synth_block, synth_dbu, core):
                   f"synthesis {synth_utilization:.1f}%, placed {placed_utilization:.1f}%")
 
 
+def pin_gaps(boxes):
+    """The gap that each pair of SRAMs faces, from the east edge of the first to the west edge of the second."""
+    return [(boxes[index][2], boxes[index][1], boxes[index + 1][0], boxes[index][3])
+            for index in range(0, len(boxes) - 1, 2)]
+
+
 def check_macros(report, block, dbu, core):
     srams = [inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM_MASTER]
     others = [inst for inst in block.getInsts()
@@ -136,32 +142,41 @@ def check_macros(report, block, dbu, core):
     problems = [f"{inst.getName()} is a macro other than {SRAM_MASTER}" for inst in others]
     if not srams:
         report.result("macros", [f"no {SRAM_MASTER} instance"], "")
-        return []
+        return [], []
     srams.sort(key=lambda inst: inst.getBBox().xMin())
     boxes = [box_um(inst.getBBox(), dbu) for inst in srams]
-    for inst, box in zip(srams, boxes):
-        if inst.getOrient() != SRAM_ORIENTATION:
+    if len(srams) % 2 != 0:
+        problems.append(f"{len(srams)} SRAMs do not make pairs around shared pin gaps")
+    for index, (inst, box) in enumerate(zip(srams, boxes)):
+        # Pins are on the macro's left edge, so MY puts them east and R0 west.
+        expected = SRAM_ORIENTATIONS[index % 2]
+        if inst.getOrient() != expected:
             problems.append(f"{inst.getName()} is {inst.getOrient()}, so its pins do not face "
-                            f"the gap to its west ({SRAM_ORIENTATION} does)")
-        if not inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"):
+                            f"its pair's gap ({expected} does)")
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
             problems.append(f"{inst.getName()} is {inst.getPlacementStatus()}, not fixed")
         if box[1] - core[1] > 0.1 or box[1] < core[1]:
             problems.append(f"{inst.getName()} stands at y {box[1]:.3f}, off the south core edge {core[1]:.3f}")
-    previous_east = core[0]
-    for inst, box in zip(srams, boxes):
-        gap = box[0] - previous_east
-        if gap < SRAM_GAP_MIN_UM:
-            problems.append(f"{inst.getName()} has a pin gap of {gap:.3f} um to its west")
-        previous_east = box[2]
-    if core[2] - boxes[-1][2] > 0.5:
-        problems.append(f"the SRAM row ends {core[2] - boxes[-1][2]:.3f} um short of the east core edge")
+    gaps = pin_gaps(boxes)
+    for gap in gaps:
+        if gap[2] - gap[0] < SRAM_GAP_MIN_UM:
+            problems.append(f"the pin gap from x {gap[0]:.3f} um is {gap[2] - gap[0]:.3f} um wide, "
+                            f"under {SRAM_GAP_MIN_UM} um")
+    # Backs of neighbouring pairs abut, and the outer backs meet the core edges.
+    backs = [(core[0], boxes[0][0])] + [(boxes[index][2], boxes[index + 1][0])
+                                        for index in range(1, len(boxes) - 1, 2)] + [(boxes[-1][2], core[2])]
+    for west, east in backs:
+        if abs(east - west) > 0.01:
+            problems.append(f"{east - west:.3f} um are left between macro backs at x {west:.3f} um")
     orientations = "/".join(sorted({inst.getOrient() for inst in srams}))
+    widths = ", ".join(f"{gap[2] - gap[0]:.3f}" for gap in gaps)
     report.result("macros", problems,
-                  f"{len(srams)} {SRAM_MASTER} from x {boxes[0][0]:.3f} to {boxes[-1][2]:.3f} um, {orientations}")
-    return boxes
+                  f"{len(srams)} {SRAM_MASTER} from x {boxes[0][0]:.3f} to {boxes[-1][2]:.3f} um, "
+                  f"{orientations}, pin gaps of {widths} um")
+    return boxes, gaps
 
 
-def check_keepouts(report, block, dbu, core, sram_boxes):
+def check_keepouts(report, block, dbu, sram_boxes, gaps):
     problems = []
     keepouts = [(b[0] - SRAM_KEEPOUT_UM, b[1] - SRAM_KEEPOUT_UM, b[2] + SRAM_KEEPOUT_UM, b[3] + SRAM_KEEPOUT_UM)
                 for b in sram_boxes]
@@ -175,16 +190,13 @@ def check_keepouts(report, block, dbu, core, sram_boxes):
             if overlaps(box, keepout):
                 problems.append(f"{inst.getName()} lies within {SRAM_KEEPOUT_UM} um of an SRAM")
     soft = [box_um(blockage.getBBox(), dbu) for blockage in block.getBlockages() if blockage.isSoft()]
-    previous_east = core[0]
-    for box in sram_boxes:
-        gap = (previous_east, box[1], box[0], box[3])
+    for gap in gaps:
         covered = any(b[0] <= gap[0] + 0.01 and b[2] >= gap[2] - 0.01 and b[1] <= gap[1] + 0.01
                       and b[3] >= gap[3] - 0.01 for b in soft)
         if not covered:
             problems.append(f"the pin gap {gap[0]:.3f} to {gap[2]:.3f} um has no soft placement blockage")
-        previous_east = box[2]
     report.result("keep-outs", problems,
-                  f"{SRAM_KEEPOUT_UM} um around every SRAM, soft blockages over {len(sram_boxes)} pin gaps")
+                  f"{SRAM_KEEPOUT_UM} um around every SRAM, soft blockages over {len(gaps)} pin gaps")
 
 
 def pin_side(box, die):
@@ -394,8 +406,8 @@ def main():
         dbu = block.getDbUnitsPerMicron()
         core = check_outline(report, block, dbu, settings)
         check_utilization(report, block, dbu, synth_block, synth_block.getDbUnitsPerMicron(), core)
-        sram_boxes = check_macros(report, block, dbu, core)
-        check_keepouts(report, block, dbu, core, sram_boxes)
+        sram_boxes, gaps = check_macros(report, block, dbu, core)
+        check_keepouts(report, block, dbu, sram_boxes, gaps)
         check_pins(report, block, dbu)
         check_chains(report, block, settings)
         check_layers(report, block, settings)

@@ -5,7 +5,16 @@ set libraries [dict get {SS WC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES TT TC_NLDM_LI
 foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+
+# The routed database with its extracted parasitics once it exists, the placed one
+# before
+set routed [file exists $::env(RESULTS_DIR)/6_final.odb]
+if {$routed} {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+} else {
+  read_db $::env(RESULTS_DIR)/3_place.odb
+}
+utl::info FLW 991 "Abstract for $corner from [expr {$routed ? {6_final.odb} : {3_place.odb}}]."
 
 # write_timing_model counts an input's driving cell into every arc from it, and
 # the top derates the view's arcs once more, so the view is written from the
@@ -24,8 +33,13 @@ foreach line $lines {
 close $constraints
 read_sdc $::env(ABSTRACT_DIR)/rsp_engine_$corner.sdc
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name rsp_engine_$corner -cell_name rsp_engine \

@@ -51,6 +51,21 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/check_constraints.tcl
 export POST_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/placed.tcl
 
+# Clock tree
+export LAYER_PARASITICS_FILE = $(ENGINE_FLOW)/parasitics.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(ENGINE_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ENGINE_FLOW)/post_cts.tcl
+export ENGINE_SDC = $(ENGINE_FLOW)/flow.sdc
+
+# Repair margins after the tree (ps). Flat timing across both levels reads hold
+# inside the engine 4 to 6 ps worse than the engine alone. The repair at global
+# route sets margins of its own (pre_route.tcl).
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 8
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/pre_route.tcl
