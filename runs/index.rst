@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slacks are at the slow corner (SS) for
+setup and at the fast corner (FF) for hold, in ps, from the stage the row names. Overflow
+is the global router's, and area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - rsp_engine 01
+     - engine
+     - earlier settings, in the record
+     - placed
+     - +222.3
+     - 0
+     - -2.5
+     - -
+     - -
+     - 3,166.1
+     - :doc:`rsp_engine_01_six_srams`
+   * - rsp_engine 02
+     - engine
+     - earlier settings, in the record
+     - clock tree, repaired
+     - +177.7
+     - 0
+     - +8.0
+     - -
+     - -
+     - 3,474.9
+     - :doc:`rsp_engine_02_clock_tree`
+   * - rsp_engine 03
+     - engine
+     - earlier settings, in the record
+     - GDS, sign-off FAIL
+     - +119.2
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 3,478.3
+     - :doc:`rsp_engine_03_first_route`
+   * - rsp_engine 04
+     - engine
+     - 515d9ce
+     - GDS, sign-off FAIL
+     - -19.0
+     - -56
+     - +5.7
+     - 0
+     - 0
+     - 3,624.7
+     - :doc:`rsp_engine_04_fanout_repair`
