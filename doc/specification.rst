@@ -70,6 +70,32 @@ A result is ``{ack[319:0], dlv[95:0]}`` with the descriptor layouts of the inter
 document. The engine does not know its own number, so both ``conn`` fields carry the local
 index in bits 10:3 and zero in bits 2:0, and the top fills in the engine number.
 
+Sizing
+~~~~~~
+
+``RANGE_SLOTS`` (``rsp_pkg``) sets the number of range slots, and with it the number of
+SRAMs. The specification plans 4 and accepts 3 to 5. The first full-size synthesis at 4
+slots gave 19,892 cells per engine against an estimate of 27,000, so the design uses 5
+slots, which gave 21,614 cells and comes nearest. Throughput does not depend on it. With 5
+slots an engine holds six SRAMs, 48 in all, and the ACK descriptor still reports the four
+most recent ranges.
+
+.. list-table:: Engine size at synthesis
+   :header-rows: 1
+
+   * - RANGE_SLOTS
+     - Cells
+     - Flops
+     - SRAMs per engine
+   * - 4
+     - 19,892
+     - 3,908
+     - 5
+   * - 5
+     - 21,614
+     - 4,160
+     - 6
+
 Memories
 ~~~~~~~~
 
