@@ -34,7 +34,7 @@ record and in the Liberty view.
      - 1,000 ps of its 2,500 ps period
    * - ``axi_phase``
      - ``core_clk``
-     - 560 ps
+     - 625 ps (half the core period)
 
 ``axi_phase`` must be high in the core cycle that starts each period of the master's
 400 MHz clock, and must toggle in every core cycle. A late ``axi_phase`` would be captured

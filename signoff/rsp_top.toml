@@ -7,6 +7,24 @@ synth = "build/rsp_top/results/asap7/rsp_top/base/1_2_yosys.v"
 odb = "build/rsp_top/results/asap7/rsp_top/base/6_final.odb"
 gds = "build/rsp_top/results/asap7/rsp_top/base/6_final.gds"
 
+# Ports that the specification gives no budget (axi_phase, scan), and the drivers and loads
+# of all ports
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]

@@ -1,0 +1,34 @@
+# rsp_top flow targets
+
+RSP_TOP_WORK = $(CURDIR)/build/rsp_top
+RSP_TOP_RESULTS = $(RSP_TOP_WORK)/results/asap7/rsp_top/base
+RSP_TOP_ENGINE_VIEWS = $(addprefix $(CURDIR)/build/rsp_engine/abstract/, \
+  rsp_engine.lef rsp_engine_SS.lib rsp_engine_FF.lib rsp_engine_TT.lib)
+
+# The platform sets DONT_USE_CELLS itself, so the flop without a scan twin is barred here.
+RSP_TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/rsp_top/config.mk \
+  WORK_HOME=$(RSP_TOP_WORK) \
+  NUM_CORES=4 \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+
+.PHONY: rsp_top-synth rsp_top-floorplan rsp_top-place
+
+$(RSP_TOP_ENGINE_VIEWS) &:
+	$(MAKE) rsp_engine-abstract
+
+rsp_top-synth: | $(RSP_TOP_ENGINE_VIEWS)
+	$(RSP_TOP_ORFS) synth
+
+rsp_top-floorplan: rsp_top-synth
+	$(RSP_TOP_ORFS) floorplan
+
+rsp_top-place: rsp_top-floorplan
+	$(RSP_TOP_ORFS) place
+
+# Layout picture and congestion maps of the placed top, from a global route that is not
+# kept
+.PHONY: rsp_top-congestion
+rsp_top-congestion:
+	$(RSP_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rsp_top/congestion.tcl \
+	  RUN_LOG_NAME_STEM=congestion IMAGE_DIR=$(RSP_TOP_WORK)/images
