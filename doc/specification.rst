@@ -439,11 +439,16 @@ channel.
      - Parts
      - um
    * - width
-     - west strip 20, four engines of 120, three channels of 10, east strip 30
-     - 560
+     - west strip 20, four engines of 127.224, three channels of 10, east strip 30
+     - 588.924
    * - height
-     - north margin 10, two engines of 116, central channel 12, south margin 12
-     - 266
+     - north margin 10, two engines of 104.76, central channel 12, south margin 12
+     - 243.54
+
+The outline follows from the engine's LEF and these widths, rounded up to whole sites and
+rows. With six SRAMs the engine is wider than planned, so the top comes to 2.4:1 rather
+than the planned 2:1. A narrower engine would need its SRAMs in two rows, which the plan
+does not have, and we have kept the row.
 
 The west strip holds the dispatcher, the register block, the reset synchronizers, the
 divider and the clock trunk. The east strip holds the output arbiter with its 16 result

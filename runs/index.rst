@@ -63,3 +63,14 @@ is the global router's, and area is the standard-cell area without macros.
      - 0
      - 3,624.7
      - :doc:`rsp_engine_04_fanout_repair`
+   * - rsp_top 01
+     - top
+     - 087c858
+     - placed
+     - +16.8
+     - 0
+     - -57.8 (ideal clocks)
+     - 0.194 (placement)
+     - -
+     - 5,734.9
+     - :doc:`rsp_top_01_placement`

@@ -2,43 +2,92 @@
 
 Blackcap-RSP is the TCP receive reassembly subsystem of one port of a 400 GbE storage NIC.
 It keeps reassembly state for 2,048 offloaded connections (the expected sequence number,
-the window and up to four out-of-order byte ranges each) and answers every segment
+the window and up to five out-of-order byte ranges each) and answers every segment
 descriptor from the parser with an in-order delivery descriptor and an ACK descriptor with
-up to four SACK blocks. It is built in ASAP7 at 800 MHz as eight identical reassembly
-engines (`rsp_engine`), hardened as one partition, under a shared top (`rsp_top`) with the
-dispatcher, the output arbiter and an AXI4-Lite register block.
+up to four SACK blocks, most recent first. It is built in ASAP7 at 800 MHz as eight
+identical reassembly engines (`rsp_engine`, six 256x64 SRAMs each), hardened as one
+partition, under a shared top (`rsp_top`) with the dispatcher, the output arbiter and an
+AXI4-Lite register block.
 
-The design is not signed off. Status and figures are below.
+![Routed engine partition, run rsp_engine 04](runs/images/rsp_engine_small.png)
+
+The routed engine partition (run rsp_engine 04): six SRAMs in mirrored pairs along the
+south edge, logic above them, segment pins on the north edge and result pins on the east.
+
+**The design is not signed off.** The engine has been routed to GDS and run through the
+whole sign-off command, which fails on setup slack alone (-19 ps). The top is placed, with
+no clock tree or routing yet.
+
+## Targets and results
+
+Figures come from the runs named, on the commit given in runs/index.rst. "Engine" figures
+are of the partition alone; flat figures across both levels have not been measured yet.
+
+| Target (specification) | Measured | Source |
+| --- | --- | --- |
+| 800 MHz, setup met flat at SS | engine alone -19.0 ps (7 endpoints); top placed +16.8 ps; flat not run | sign-off, run rsp_engine 04; top placement report |
+| hold met flat at FF | engine alone +5.7 ps; flat not run | sign-off, run rsp_engine 04 |
+| insertion at most 600 ps (700 behind the divider) | engine tree 281 ps at SS; top tree not built | sign-off clocks, run rsp_engine 04 |
+| skew at most 100 ps across the hierarchy | engine 47 ps; hierarchy not measured | sign-off clocks, run rsp_engine 04 |
+| tap arrivals within 15 ps | not measured (H-tree not built) | |
+| hold buffers under 10% of cell area | engine 9.0% | run rsp_engine 04 record |
+| SLVT at most 35% of cells | engine 17.7% (4,708 of 26,550); top 0% | run rsp_engine 04 final database; top placement report |
+| static IR drop at most 3% (engine share 1.0%) | engine 0.10% | sign-off ir, run rsp_engine 04 |
+| no scan chain over 800 flops | engine 8 chains of 520; top's own 16 chains of 584 to 585 | run rsp_engine 04 and scan shift simulation; top placement |
+| 800 M segments/s | 800 (all eight engines); trains of eight 800; random indices 652 | top testbench, workload and trains runs |
+| segment-in to ACK-out at most 20 cycles | 18 | top testbench, workload run |
+| engine utilization 54% at start | 54.2% at synthesis | run rsp_engine 01 |
+
+## Status
+
+| Item | State |
+| --- | --- |
+| specification, interface, review table, integration notes, verification plan | written (doc/) |
+| protocol models (`make model`) | pass, outside CI |
+| RTL of both levels, `RANGE_SLOTS` = 5 | written; not frozen |
+| engine and top testbenches, mutants | pass in CI; two engine survivors listed in doc/verification.rst |
+| engine flow | routed to GDS; whole sign-off FAIL on setup slack only (run rsp_engine 04); a fifth run is recorded in runs/ if it finished |
+| top flow | placed; clock trial, H-tree, routing and sign-off open |
+| four-state reset simulation, scan shift simulation | pass on the netlists (`make xcheck`, `make scan-shift`) |
+| flat timing, insertion, skew, tap, hold-buffer and SLVT scripts | open |
+| coverage in CI, RTL freeze | open |
+
+The placed top is 588.9 x 243.5 um (2.4:1), wider than the planned 2:1, because six SRAMs
+set the engine's width (doc/specification.rst, Floorplan).
 
 ## Documents
 
-| document | contents |
+| Document | Contents |
 | --- | --- |
-| doc/specification.rst | the design: engine pipeline, memories, forwarding, queues, top units, latency, floorplan, clocking, power grid, scan |
+| doc/specification.rst | the design: engine pipeline, memories, forwarding, queues, budgets, top units, latency, floorplan, clocking, power grid, scan |
 | doc/interface.rst | ports, descriptors, reassembly rules, registers, collisions and resets, enough to verify from |
 | doc/design_review.rst | faults found in the plan, their fixes and the tests that cover them |
+| doc/verification.rst | testbench runs, protocol models, mutant survivors, weaknesses |
 | doc/integration.rst | what the chip must provide: clocks, resets, scan, power, views |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Tools
 
-The project needs the installed `signoff` command (the project's sign-off; only
+The project needs the installed `signoff` command, which is its sign-off (only
 `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (with
-`read_slang`), Verilator, Icarus Verilog, KLayout, Python 3.11 with pytest, and rumur for
-the protocol models (Debian package `rumur`, outside CI).
+`read_slang`), Verilator, Icarus Verilog, KLayout, Python 3.11 with pytest (installed by
+`.ci/run` when missing), and rumur for the protocol models (Debian package `rumur`, outside
+CI).
 
 ## Test command
 
     make ci
 
-`.ci/run` calls it on a clean checkout.
+`.ci/run` calls it on a clean checkout. It runs the model's tests, the lock, design, bench
+and mutant checks at both levels, the engine's flow through placement with the floorplan
+and scan check, and the early sign-off runs of the placed engine and the synthesized top.
 
-## Status
+## Make targets
 
-| item | state |
+| Target | Does |
 | --- | --- |
-| specification, interface, review table | written |
-| protocol models | in progress |
-| RTL, testbenches | in progress |
-| constraints and flow through placement | in progress |
-| clock trees, routing, GDS, sign-off runs | open |
+| `rsp_engine-place`, `-cts`, `-grt`, `-route`, `-final`, `-abstract` | engine flow by stage, restarting from the saved stage |
+| `rsp_top-synth`, `-floorplan`, `-place` | top flow by stage |
+| `bench-engine`, `bench-top` | lock, design and bench checks of one level |
+| `xcheck`, `scan-shift` | four-state reset simulation, scan shift simulation |
+| `model` | the Murphi models |
