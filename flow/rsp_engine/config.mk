@@ -49,6 +49,7 @@ export POST_PDN_TCL = $(ENGINE_FLOW)/post_pdn.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_FLOW)/stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/check_constraints.tcl
+export PRE_RESIZE_TCL = $(ENGINE_FLOW)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(ENGINE_FLOW)/placed.tcl
 
 # Clock tree

@@ -7,15 +7,10 @@ set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3-M5 0.15
 set_routing_layers -signal M2-M5 -clock M4-M5
 
-# Repair at global route. Extracted hold came out 5 ps below the global-route
-# estimate, so hold is repaired to 14 ps here, which leaves the 4 to 6 ps that
-# flat timing takes off inside the engine.
+# Repair at global route. Extraction took 32 to 35 ps of setup off the
+# global-route estimate, so setup is repaired to 40 ps. Hold is repaired to 14 ps,
+# of which extraction took 5 to 10 ps. The slew margin covers the far pins of long
+# select nets, which the estimate reads too fast.
+set ::env(SETUP_SLACK_MARGIN) 40
 set ::env(HOLD_SLACK_MARGIN) 14
 set ::env(SLEW_MARGIN) 20
-
-# Fanout limit for the same repair. The select nets of the output queue
-# and the state memory (62 to 89 loads on one INVx13) read under 100 ps of slew at
-# their far pins before routing and up to 345 ps once extracted, over the 320 ps
-# limit, because their routed trees are far longer and more resistive than the
-# estimate.
-set_max_fanout 24 [current_design]
