@@ -74,3 +74,14 @@ is the global router's, and area is the standard-cell area without macros.
      - -
      - 5,734.9
      - :doc:`rsp_top_01_placement`
+   * - rsp_engine 05
+     - engine
+     - 754d0bd
+     - GDS, sign-off FAIL (electrical only)
+     - +9.3
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 3,635.5
+     - :doc:`rsp_engine_05_placement_fanout`

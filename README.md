@@ -9,28 +9,30 @@ identical reassembly engines (`rsp_engine`, six 256x64 SRAMs each), hardened as 
 partition, under a shared top (`rsp_top`) with the dispatcher, the output arbiter and an
 AXI4-Lite register block.
 
-![Routed engine partition, run rsp_engine 04](runs/images/rsp_engine_small.png)
+![Routed engine partition, run rsp_engine 05](runs/images/rsp_engine_small.png)
 
-The routed engine partition (run rsp_engine 04): six SRAMs in mirrored pairs along the
+The routed engine partition (run rsp_engine 05): six SRAMs in mirrored pairs along the
 south edge, logic above them, segment pins on the north edge and result pins on the east.
 
 **The design is not signed off.** The engine has been routed to GDS and run through the
-whole sign-off command, which fails on setup slack alone (-19 ps). The top is placed, with
+whole sign-off command, which fails on max slew alone (19 pins of one net, 334 ps against
+320, listed in signoff/pending). The top is placed, with
 no clock tree or routing yet.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given in runs/index.rst. "Engine" figures
+Figures come from the runs named, on the commits given in runs/index.rst; the testbench
+figures come from commit f3cd542 (CI runs them on every landing). "Engine" figures
 are of the partition alone; flat figures across both levels have not been measured yet.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
-| 800 MHz, setup met flat at SS | engine alone -19.0 ps (7 endpoints); top placed +16.8 ps; flat not run | sign-off, run rsp_engine 04; top placement report |
-| hold met flat at FF | engine alone +5.7 ps; flat not run | sign-off, run rsp_engine 04 |
+| 800 MHz, setup met flat at SS | engine alone +9.3 ps; top placed +16.8 ps; flat not run | sign-off, run rsp_engine 05; run rsp_top 01 |
+| hold met flat at FF | engine alone +2.5 ps; flat not run | sign-off, run rsp_engine 05 |
 | insertion at most 600 ps (700 behind the divider) | engine tree 281 ps at SS; top tree not built | sign-off clocks, run rsp_engine 04 |
-| skew at most 100 ps across the hierarchy | engine 47 ps; hierarchy not measured | sign-off clocks, run rsp_engine 04 |
+| skew at most 100 ps across the hierarchy | engine 58 ps; hierarchy not measured | sign-off clocks, run rsp_engine 05 |
 | tap arrivals within 15 ps | not measured (H-tree not built) | |
-| hold buffers under 10% of cell area | engine 9.0% | run rsp_engine 04 record |
+| hold buffers under 10% of cell area | engine 9.1% | run rsp_engine 05 record |
 | SLVT at most 35% of cells | engine 17.7% (4,708 of 26,550); top 0% | run rsp_engine 04 final database; top placement report |
 | static IR drop at most 3% (engine share 1.0%) | engine 0.10% | sign-off ir, run rsp_engine 04 |
 | no scan chain over 800 flops | engine 8 chains of 520; top's own 16 chains of 584 to 585 | run rsp_engine 04 and scan shift simulation; top placement |
@@ -46,10 +48,10 @@ are of the partition alone; flat figures across both levels have not been measur
 | protocol models (`make model`) | pass, outside CI |
 | RTL of both levels, `RANGE_SLOTS` = 5 | written; not frozen |
 | engine and top testbenches, mutants | pass in CI; two engine survivors listed in doc/verification.rst |
-| engine flow | routed to GDS; whole sign-off FAIL on setup slack only (run rsp_engine 04); a fifth run is recorded in runs/ if it finished |
+| engine flow | routed to GDS; whole sign-off FAIL on max slew only (run rsp_engine 05), listed as pending |
 | top flow | placed; clock trial, H-tree, routing and sign-off open |
 | four-state reset simulation, scan shift simulation | pass on the netlists (`make xcheck`, `make scan-shift`) |
-| flat timing, insertion, skew, tap, hold-buffer and SLVT scripts | open |
+| flat timing, insertion, skew, tap, hold-buffer and SLVT scripts | open, each listed in signoff/pending |
 | coverage in CI, RTL freeze | open |
 
 The placed top is 588.9 x 243.5 um (2.4:1), wider than the planned 2:1, because six SRAMs
