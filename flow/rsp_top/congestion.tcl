@@ -9,9 +9,9 @@ if {![gui::enabled]} {
 
   # A global route of the placed design, kept in this session only
   source $::env(FASTROUTE_TCL)
-  global_route -allow_congestion -congestion_iterations 5 \
+  global_route -allow_congestion -congestion_iterations 5 -verbose \
     -congestion_report_file $::env(IMAGE_DIR)/congestion.rpt
-  gui::show "source $::env(RSP_TOP_FLOW)/congestion.tcl" false
+  gui::show "source [file normalize [info script]]" false
 } else {
   gui::clear_highlights -1
   gui::clear_selections
@@ -33,8 +33,14 @@ if {![gui::enabled]} {
   save_image -resolution 0.25 $::env(IMAGE_DIR)/rsp_top_place_rudy.png
   gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible false
 
+  # Over the engines M2 to M5 are blocked, so the map is read for M6 and M7, the only
+  # layers there.
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  save_image -resolution 0.25 $::env(IMAGE_DIR)/rsp_top_place_congestion.png
-  gui::dump_heatmap Routing $::env(IMAGE_DIR)/routing_congestion.csv
+  foreach layer {M6 M7} {
+    gui::set_heatmap Routing Layer $layer
+    gui::set_heatmap Routing rebuild
+    save_image -resolution 0.25 $::env(IMAGE_DIR)/rsp_top_place_congestion_$layer.png
+    gui::dump_heatmap Routing $::env(IMAGE_DIR)/routing_congestion_$layer.csv
+  }
   exit
 }

@@ -1,7 +1,6 @@
 # rsp_top flow targets
 
 RSP_TOP_WORK = $(CURDIR)/build/rsp_top
-RSP_TOP_RESULTS = $(RSP_TOP_WORK)/results/asap7/rsp_top/base
 RSP_TOP_ENGINE_VIEWS = $(addprefix $(CURDIR)/build/rsp_engine/abstract/, \
   rsp_engine.lef rsp_engine_SS.lib rsp_engine_FF.lib rsp_engine_TT.lib)
 

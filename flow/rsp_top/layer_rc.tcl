@@ -2,6 +2,6 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The platform gives M8 and M9 no resistance, which stops the power grid analysis. The
-# values are those of the kit's extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+# values are those of the kit's extraction rules. No signal is routed there.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -8,8 +8,8 @@ place_endcaps -left_edge $tap -right_edge $tap -prefix PHY_EDGE_
 place_tapcells -master $tap -distance 25
 
 # Channel rows
-# The checkerboard may leave a short row between two engines with its endcaps alone, so
-# each row is checked for a tap and gets one at its centre where it has none.
+# Every row, the short ones between the engines too, must hold a tap. The endcaps are taps
+# on this kit, so a row gets one at its centre only where it still has none.
 set block [ord::get_db_block]
 set tap_master [[ord::get_db] findMaster $tap]
 set taps_by_row [dict create]

@@ -9,10 +9,11 @@ identical reassembly engines (`rsp_engine`, six 256x64 SRAMs each), hardened as 
 partition, under a shared top (`rsp_top`) with the dispatcher, the output arbiter and an
 AXI4-Lite register block.
 
-![Routed engine partition, run rsp_engine 05](runs/images/rsp_engine_small.png)
+![Placed top, run rsp_top 01](runs/images/rsp_top_place.png)
 
-The routed engine partition (run rsp_engine 05): six SRAMs in mirrored pairs along the
-south edge, logic above them, segment pins on the north edge and result pins on the east.
+The placed top (run rsp_top 01): eight engines in two rows of four, row 1 mirrored, the
+dispatcher and register block in the west strip, the output arbiter in the east strip and
+only buffers in the channels. runs/images/rsp_engine_route.png shows the routed engine.
 
 **The design is not signed off.** The engine has been routed to GDS and run through the
 whole sign-off command, which fails on max slew alone (19 pins of one net, 334 ps against
@@ -27,7 +28,7 @@ are of the partition alone; flat figures across both levels have not been measur
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
-| 800 MHz, setup met flat at SS | engine alone +9.3 ps; top placed +16.8 ps; flat not run | sign-off, run rsp_engine 05; run rsp_top 01 |
+| 800 MHz, setup met flat at SS | engine alone +9.3 ps; top placed +21.5 ps; flat not run | sign-off, run rsp_engine 05; run rsp_top 01 |
 | hold met flat at FF | engine alone +2.5 ps; flat not run | sign-off, run rsp_engine 05 |
 | insertion at most 600 ps (700 behind the divider) | engine tree 281 ps at SS; top tree not built | sign-off clocks, run rsp_engine 04 |
 | skew at most 100 ps across the hierarchy | engine 58 ps; hierarchy not measured | sign-off clocks, run rsp_engine 05 |
