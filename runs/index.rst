@@ -65,14 +65,14 @@ is the global router's, and area is the standard-cell area without macros.
      - :doc:`rsp_engine_04_fanout_repair`
    * - rsp_top 01
      - top
-     - 087c858
+     - e96f702
      - placed
-     - +16.8
+     - +21.5
      - 0
-     - -57.8 (ideal clocks)
-     - 0.194 (placement)
+     - -56.8 (ideal clocks)
+     - 12,572 (global route trial)
      - -
-     - 5,734.9
+     - 5,747.9
      - :doc:`rsp_top_01_placement`
    * - rsp_engine 05
      - engine
