@@ -28,7 +28,10 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 
 # Engine abstract
 RSP_ENGINE_ABSTRACT ?= $(RSP_PROJECT)/build/rsp_engine/abstract
-export ADDITIONAL_LEFS = $(RSP_ENGINE_ABSTRACT)/rsp_engine.lef
+# The flow reads the engine's routing view (make rsp_top-routing-view), the abstract with its
+# M5 obstruction cut to edge bands; engine_blockage.tcl closes the rest of M5 after the grid.
+RSP_ENGINE_ROUTING_VIEW ?= $(RSP_PROJECT)/build/rsp_top/engine_view/rsp_engine.lef
+export ADDITIONAL_LEFS = $(RSP_ENGINE_ROUTING_VIEW)
 export ADDITIONAL_LIBS = $(RSP_ENGINE_ABSTRACT)/rsp_engine_SS.lib
 RSP_ENGINE_GDS ?= $(RSP_PROJECT)/build/rsp_engine/results/asap7/rsp_engine/eco/6_final.gds
 export ADDITIONAL_GDS = $(RSP_ENGINE_GDS)
@@ -56,6 +59,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(RSP_TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(RSP_TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(RSP_TOP_FLOW)/engine_blockage.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -107,10 +111,8 @@ export HOLD_SLACK_MARGIN = 10
 # Placement keeps the platform's layer derating; the top's own capacities apply from global
 # routing on.
 export PRE_GLOBAL_ROUTE_TCL = $(RSP_TOP_FLOW)/fastroute.tcl
-# The router keeps only about 55% of the M6 tracks over each engine instance, whatever the
-# engine view's M5 geometry (run rsp_top 03). Past 10 iterations the overflow fell by only a
-# third each five iterations (run rsp_top 04), so the rest is meant for the detailed router.
-# With congestion left, this router takes the H-tree's non-default rule off one net at a
-# time and iterates again, which had not ended after 75 minutes (run rsp_top 04): the tree
-# must be routed ahead of this step.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# With the engine's routing view and its M5 blockage the router keeps all of M6 over the
+# engines, and the placed top of run rsp_top 04 routed without overflow in 28 extra
+# iterations (run rsp_top 05). Congestion is not allowed, so that an overflow stops the run
+# here rather than in detailed routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -verbose

@@ -17,7 +17,17 @@ RSP_TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 $(RSP_TOP_ENGINE_VIEWS) &:
 	$(MAKE) rsp_engine-abstract
 
-rsp_top-synth: | $(RSP_TOP_ENGINE_VIEWS)
+# The top routes against a routing view of the engine, whose M5 obstruction is cut to bands
+# along the edges; flow/rsp_top/engine_blockage.tcl closes the rest of M5. The view is
+# checked at every make and rewritten only when its content changes.
+RSP_TOP_ROUTING_VIEW = $(RSP_TOP_WORK)/engine_view/rsp_engine.lef
+.PHONY: rsp_top-routing-view
+rsp_top-routing-view: | $(RSP_TOP_ENGINE_VIEWS)
+	mkdir -p $(dir $(RSP_TOP_ROUTING_VIEW))
+	python3 $(CURDIR)/scripts/engine_routing_view.py $(CURDIR)/build/rsp_engine/abstract/rsp_engine.lef \
+	  $(RSP_TOP_ROUTING_VIEW) 0.54
+
+rsp_top-synth: rsp_top-routing-view
 	$(RSP_TOP_ORFS) synth
 
 rsp_top-floorplan: rsp_top-synth
@@ -28,27 +38,27 @@ rsp_top-place: rsp_top-floorplan
 
 # Later stages start again from the database that the stage before saved.
 .PHONY: rsp_top-cts rsp_top-grt rsp_top-route rsp_top-final
-rsp_top-cts:
+rsp_top-cts: rsp_top-routing-view
 	$(RSP_TOP_ORFS) do-cts
 
-rsp_top-grt:
+rsp_top-grt: rsp_top-routing-view
 	$(RSP_TOP_ORFS) do-5_1_grt
 
-rsp_top-route:
+rsp_top-route: rsp_top-routing-view
 	$(RSP_TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-rsp_top-final:
+rsp_top-final: rsp_top-routing-view
 	$(RSP_TOP_ORFS) do-finish
 	$(RSP_TOP_ORFS) do-gds
 
 # Layout picture and congestion maps of the placed top, from a global route that is not
 # kept
 .PHONY: rsp_top-congestion
-rsp_top-congestion:
+rsp_top-congestion: rsp_top-routing-view
 	$(RSP_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rsp_top/congestion.tcl \
 	  RUN_LOG_NAME_STEM=congestion IMAGE_DIR=$(RSP_TOP_WORK)/images
 
 # The top from its sources to GDS, for make signoff
 .PHONY: rsp_top-build
-rsp_top-build:
+rsp_top-build: rsp_top-routing-view
 	$(RSP_TOP_ORFS) finish
