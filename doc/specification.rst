@@ -469,6 +469,13 @@ columns 0 to 2 cross the engines east of them on M6. With two beats, the busiest
 (over column 3) carries three links of 211 bits, about 630, against about 1,800 M6 tracks
 per row (116 um at a 64 nm pitch). Full-width results would need about 1,260.
 
+The global router halves M6 over any macro obstruction on M5, as room for wide vias that
+the top never makes over an engine, which left it about half of those tracks (run
+rsp_top 05). The top's flow therefore reads a routing view of the engine whose M5
+obstruction covers only 0.54 um bands along the edges, where every signal pin lies, and
+closes the rest of M5 over each engine with a routing blockage after the power grid is
+built. The engine's delivered abstract keeps its whole-area M5 obstruction.
+
 Clocking
 --------
 

@@ -140,3 +140,14 @@ is the global router's, and area is the standard-cell area without macros.
      - 0
      - 3,642.4
      - :doc:`rsp_engine_07_signoff`
+   * - rsp_top 05
+     - top
+     - 8c8902d
+     - global route (repair not finished at this record)
+     - +15.9 (tree stage)
+     - 0
+     - +3.5 (tree stage)
+     - 0 after 28 of 40 iterations
+     - -
+     - not read
+     - :doc:`rsp_top_05_global_route`

@@ -58,6 +58,12 @@ rsp_top-congestion: rsp_top-routing-view
 	$(RSP_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rsp_top/congestion.tcl \
 	  RUN_LOG_NAME_STEM=congestion IMAGE_DIR=$(RSP_TOP_WORK)/images
 
+# Layout picture of the top after its clock tree
+.PHONY: rsp_top-images
+rsp_top-images: rsp_top-routing-view
+	$(RSP_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rsp_top/images.tcl \
+	  RUN_LOG_NAME_STEM=images IMAGE_DIR=$(RSP_TOP_WORK)/images
+
 # The top from its sources to GDS, for make signoff
 .PHONY: rsp_top-build
 rsp_top-build: rsp_top-routing-view

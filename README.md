@@ -17,22 +17,26 @@ only buffers in the channels. runs/images/rsp_engine_route.png shows the routed 
 
 **The design is not signed off.** The engine partition alone gives `SIGNOFF PASS` after
 its closing ECO (run rsp_engine 07). The top has its clock tree (the scripted trunk and
-H-tree to nine taps, run rsp_top 02) on a widened floorplan, but its global route has not
-finished (runs rsp_top 03 and 04), so it has no routed database, GDS or sign-off run, and
-no figure across both levels has been measured. The RTL is frozen (doc/specification.rst,
-RTL freeze).
+H-tree to nine taps) on a widened floorplan, and since run rsp_top 05 its global route
+finishes without overflow: the top now routes against a routing view of the engine whose
+M5 obstruction is cut to edge bands, with a top-level M5 blockage over each engine's
+interior, because the global router halved M6 over the abstract's whole-area M5
+obstruction. The top has no detailed route, GDS or sign-off run yet, and no figure across
+both levels has been measured. The RTL is frozen (doc/specification.rst, RTL freeze).
+
+![Top after its clock tree, run rsp_top 05](runs/images/rsp_top_cts.png)
 
 ## Targets and results
 
 Figures come from the runs named, on the commits given in runs/index.rst (this table was
-brought to them at commit 367c44c and its successor); the testbench figures come from commit f3cd542 (CI runs them on every landing). "Engine" figures
+brought to them at commit 367c44c and its successor, and the top's tree-stage figures to run rsp_top 05 at commit 8c8902d); the testbench figures come from commit f3cd542 (CI runs them on every landing). "Engine" figures
 are of the partition alone; flat figures across both levels have not been measured yet.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
 | 800 MHz, setup met flat at SS | engine alone +8.0 ps; top +11.5 ps at its tree stage (placement parasitics); flat not run | sign-off, run rsp_engine 07; run rsp_top 02 |
-| hold met flat at FF | engine alone +8.9 ps; top +5.4 ps at its tree stage; flat not run | sign-off, run rsp_engine 07; run rsp_top 02 |
-| insertion at most 600 ps (700 behind the divider) | estimate at the tree stage: top registers 623 to 664 ps, engine registers about 610 to 685 ps at SS (missed); extracted figure not measured | run rsp_top 02 |
+| hold met flat at FF | engine alone +8.9 ps; top +3.5 ps at its tree stage; flat not run | sign-off, run rsp_engine 07; run rsp_top 05 |
+| insertion at most 600 ps (700 behind the divider) | estimate at the tree stage: top registers 624 to 669 ps (run rsp_top 05; 623 to 664 in run rsp_top 02), engine registers about 610 to 685 ps at SS (missed); extracted figure not measured | run rsp_top 02 |
 | skew at most 100 ps across the hierarchy | engine alone 59 ps; estimate at the tree stage about 75 ps across both levels; extracted figure not measured | run rsp_engine 07; run rsp_top 02 |
 | tap arrivals within 15 ps | estimate at the tree stage 8.0 ps (SS), 3.9 ps (FF); extracted figure not measured | run rsp_top 02 |
 | hold buffers under 10% of cell area | engine 9.2% (4,599 buffers); top not routed | run rsp_engine 07 |
@@ -52,7 +56,7 @@ are of the partition alone; flat figures across both levels have not been measur
 | RTL of both levels, `RANGE_SLOTS` = 5 | frozen from commit ca3bd7d (engine 127.224 x 104.76 um, top 598.914 x 249.75 um) |
 | engine and top testbenches, mutants | pass in CI; two engine survivors listed in doc/verification.rst |
 | engine flow | routed to GDS, closing ECO (`make rsp_engine-eco`), whole sign-off `SIGNOFF PASS` (run rsp_engine 07); views rewritten from the ECO'd database |
-| top flow | placed on the widened floorplan, clock tree built and repaired (setup +11.5 ps at SS, hold +5.4 ps at FF, placement parasitics); global routing not finished: the router drops the H-tree's wide rule net by net and iterates again (run rsp_top 04); detailed routing, GDS and sign-off open |
+| top flow | placed on the widened floorplan, clock tree built and repaired (setup +15.9 ps at SS, hold +3.5 ps at FF, placement parasitics, 3,922 hold buffers); global route without overflow after 28 extra iterations (run rsp_top 05, commit 8c8902d); the global-route stage's repair, detailed routing, GDS and sign-off open |
 | four-state reset simulation, scan shift simulation | pass on the netlists (`make xcheck`, `make scan-shift`) |
 | flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | written (`make signoff`, scripts/signoff/), each seen to fail on a bad input; run on the engine, not yet on a routed top |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
