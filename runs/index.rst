@@ -143,7 +143,7 @@ is the global router's, and area is the standard-cell area without macros.
    * - rsp_top 05
      - top
      - 8c8902d
-     - global route (repair not finished at this record)
+     - global route without overflow; its repair stopped at the session's end
      - +15.9 (tree stage)
      - 0
      - +3.5 (tree stage)

@@ -102,6 +102,19 @@ Overflow fell from 152 markers at iteration 10 to 49 at iteration 20, all but a 
 the gcell column at x = 558 um, where the east band of the engines in column 3 halves M6
 and every result bus leaves for the east strip; it was 0 after 28 iterations.
 
+The stage's own repair on global-route parasitics then ran, and had not ended when this
+record was written (session stop):
+
+- repair_design: ``[INFO RSZ-0034] Found 1038 slew violations.`` and ``[INFO RSZ-0038]
+  Inserted 1899 buffers in 1034 nets.``, about 75 minutes, most of them in the last 10,000
+  of 46,189 nets;
+- repair_timing, setup: from -126.3 ps (41 endpoints, worst ``u_out_arbiter/ack_register``)
+  to +13.5 ps at SS;
+- repair_timing, hold: ``[INFO RSZ-0046] Found 3403 endpoints with hold violations.``,
+  about 1,000 buffers in after 10 minutes, the latest on scan inputs (SI) in the east strip.
+
+So ``5_1_grt.odb`` was not written by this run, and detailed routing did not start.
+
 .. image:: images/rsp_top_cts.png
 
 The top after its clock tree (M6 to M9 hidden): the engines' M5 straps and blockages, the

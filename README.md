@@ -56,7 +56,7 @@ are of the partition alone; flat figures across both levels have not been measur
 | RTL of both levels, `RANGE_SLOTS` = 5 | frozen from commit ca3bd7d (engine 127.224 x 104.76 um, top 598.914 x 249.75 um) |
 | engine and top testbenches, mutants | pass in CI; two engine survivors listed in doc/verification.rst |
 | engine flow | routed to GDS, closing ECO (`make rsp_engine-eco`), whole sign-off `SIGNOFF PASS` (run rsp_engine 07); views rewritten from the ECO'd database |
-| top flow | placed on the widened floorplan, clock tree built and repaired (setup +15.9 ps at SS, hold +3.5 ps at FF, placement parasitics, 3,922 hold buffers); global route without overflow after 28 extra iterations (run rsp_top 05, commit 8c8902d); the global-route stage's repair, detailed routing, GDS and sign-off open |
+| top flow | placed on the widened floorplan, clock tree built and repaired (setup +15.9 ps at SS, hold +3.5 ps at FF, placement parasitics, 3,922 hold buffers); global route without overflow after 28 extra iterations (run rsp_top 05, commit 8c8902d); the stage's repair on global-route parasitics (1,899 slew buffers, setup -126 to +13.5 ps, hold repair of 3,403 endpoints) was still running at the stop, so no global-routed database was saved; detailed routing, GDS and sign-off open |
 | four-state reset simulation, scan shift simulation | pass on the netlists (`make xcheck`, `make scan-shift`) |
 | flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | written (`make signoff`, scripts/signoff/), each seen to fail on a bad input; run on the engine, not yet on a routed top |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
