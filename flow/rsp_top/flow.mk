@@ -2,6 +2,8 @@
 
 RSP_TOP_WORK = $(CURDIR)/build/rsp_top
 RSP_TOP_CORES ?= 8
+# Result folder under build/rsp_top/results/asap7/rsp_top; sign-off reads base.
+RSP_TOP_VARIANT ?= base
 RSP_TOP_ENGINE_VIEWS = $(addprefix $(CURDIR)/build/rsp_engine/abstract/, \
   rsp_engine.lef rsp_engine_SS.lib rsp_engine_FF.lib rsp_engine_TT.lib)
 
@@ -10,6 +12,7 @@ RSP_TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rsp_top/config.mk \
   WORK_HOME=$(RSP_TOP_WORK) \
   NUM_CORES=$(RSP_TOP_CORES) \
+  FLOW_VARIANT=$(RSP_TOP_VARIANT) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 .PHONY: rsp_top-synth rsp_top-floorplan rsp_top-place
@@ -41,8 +44,17 @@ rsp_top-place: rsp_top-floorplan
 rsp_top-cts: rsp_top-routing-view
 	$(RSP_TOP_ORFS) do-cts
 
+# Hold repair on global-route parasitics aims 4 ps above the constraints, which already carry
+# the specification's 10 ps hold uncertainty. At the flow's 10 ps margin the repair of run
+# rsp_top 05 worked through 3,403 endpoints, most of them within 10 ps of the constraint, at
+# about one buffer an iteration; what detailed routing moves is repaired by the routed ECO.
+RSP_TOP_GRT_HOLD_MARGIN ?= 4
+# RSP_TOP_GRT_REPAIR = 0 skips the stage's own repair (a trial route of the tree-stage
+# database, to be repaired by ECO).
+RSP_TOP_GRT_REPAIR ?= 1
 rsp_top-grt: rsp_top-routing-view
-	$(RSP_TOP_ORFS) do-5_1_grt
+	$(RSP_TOP_ORFS) HOLD_SLACK_MARGIN=$(RSP_TOP_GRT_HOLD_MARGIN) \
+	  SKIP_INCREMENTAL_REPAIR=$(if $(filter 0,$(RSP_TOP_GRT_REPAIR)),1,0) do-5_1_grt
 
 rsp_top-route: rsp_top-routing-view
 	$(RSP_TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
