@@ -8,12 +8,13 @@ RSP_TOP_ENGINE_VIEWS = $(addprefix $(CURDIR)/build/rsp_engine/abstract/, \
   rsp_engine.lef rsp_engine_SS.lib rsp_engine_FF.lib rsp_engine_TT.lib)
 
 # The platform sets DONT_USE_CELLS itself, so the flop without a scan twin is barred here.
-RSP_TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+RSP_TOP_ORFS_ANY = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rsp_top/config.mk \
   WORK_HOME=$(RSP_TOP_WORK) \
   NUM_CORES=$(RSP_TOP_CORES) \
-  FLOW_VARIANT=$(RSP_TOP_VARIANT) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+RSP_TOP_ORFS = $(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_VARIANT)
+RSP_TOP_RESULTS = $(RSP_TOP_WORK)/results/asap7/rsp_top/$(RSP_TOP_VARIANT)
 
 .PHONY: rsp_top-synth rsp_top-floorplan rsp_top-place
 
@@ -63,6 +64,21 @@ rsp_top-final: rsp_top-routing-view
 	$(RSP_TOP_ORFS) do-finish
 	$(RSP_TOP_ORFS) do-gds
 
+# Closing ECO on the routed top, a variant of its own (eco, from base): repair on extracted
+# parasitics, then routing of the changed nets and their neighbours' nets
+RSP_TOP_ECO_VARIANT = $(if $(filter base,$(RSP_TOP_VARIANT)),eco,$(RSP_TOP_VARIANT)_eco)
+RSP_TOP_ECO_RESULTS = $(RSP_TOP_WORK)/results/asap7/rsp_top/$(RSP_TOP_ECO_VARIANT)
+# Cells within this many um of a changed cell have their nets routed again
+RSP_TOP_ECO_REACH ?= 2
+.PHONY: rsp_top-eco
+rsp_top-eco: rsp_top-routing-view
+	$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_ECO_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/rsp_top/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  RSP_TOP_BASE_RESULTS=$(RSP_TOP_RESULTS) RSP_TOP_ECO_REACH=$(RSP_TOP_ECO_REACH)
+	cp $(RSP_TOP_ECO_RESULTS)/6_1_fill.sdc $(RSP_TOP_ECO_RESULTS)/6_final.sdc
+	$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_ECO_VARIANT) do-6_report
+	$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_ECO_VARIANT) do-gds
+
 # Layout picture and congestion maps of the placed top, from a global route that is not
 # kept
 .PHONY: rsp_top-congestion
@@ -70,11 +86,16 @@ rsp_top-congestion: rsp_top-routing-view
 	$(RSP_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rsp_top/congestion.tcl \
 	  RUN_LOG_NAME_STEM=congestion IMAGE_DIR=$(RSP_TOP_WORK)/images
 
-# Layout picture of the top after its clock tree
-.PHONY: rsp_top-images
+# Layout picture of the top after its clock tree, and of the routed top (of the ECO variant
+# once it exists)
+.PHONY: rsp_top-images rsp_top-images-final
 rsp_top-images: rsp_top-routing-view
 	$(RSP_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rsp_top/images.tcl \
 	  RUN_LOG_NAME_STEM=images IMAGE_DIR=$(RSP_TOP_WORK)/images
+RSP_TOP_FINAL_VARIANT = $(if $(wildcard $(RSP_TOP_ECO_RESULTS)/6_final.odb),$(RSP_TOP_ECO_VARIANT),$(RSP_TOP_VARIANT))
+rsp_top-images-final: rsp_top-routing-view
+	$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/rsp_top/images.tcl \
+	  RUN_LOG_NAME_STEM=images_final IMAGE_DIR=$(RSP_TOP_WORK)/images IMAGE_STAGE=final
 
 # The top from its sources to GDS, for make signoff
 .PHONY: rsp_top-build

@@ -1,10 +1,13 @@
-# Layout picture of the top after its clock tree, with the engines' M5 blockages
+# Layout pictures of the top after its clock tree (cts) or routed (final), with the
+# engines' M5 blockages
 
 # Display controls work only with the GUI, so the design is loaded first and the picture
 # is drawn in a headless GUI session.
+set picture_stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "cts"}]
+set picture_database [dict get {cts 4_cts final 6_final} $picture_stage]
 if {![gui::enabled]} {
   source $::env(SCRIPTS_DIR)/load.tcl
-  load_design 4_cts.odb 4_cts.sdc
+  load_design $picture_database.odb $picture_database.sdc
   file mkdir $::env(IMAGE_DIR)
   gui::show "source [file normalize [info script]]" false
 } else {
@@ -18,8 +21,19 @@ if {![gui::enabled]} {
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  foreach layer {M6 M7 M8 M9} {
-    gui::set_display_controls "Layers/$layer" visible false
+  if {$picture_stage eq "cts"} {
+    foreach layer {M6 M7 M8 M9} {
+      gui::set_display_controls "Layers/$layer" visible false
+    }
+  } else {
+    # The routed top: signal and clock wires up to M7, supplies hidden
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    foreach layer {M8 M9} {
+      gui::set_display_controls "Layers/$layer" visible false
+    }
   }
-  save_image -resolution 0.25 $::env(IMAGE_DIR)/rsp_top_cts.png
+  save_image -resolution 0.25 $::env(IMAGE_DIR)/rsp_top_$picture_stage.png
 }

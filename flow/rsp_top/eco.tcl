@@ -1,0 +1,192 @@
+# Closing ECO on the routed top: slew, setup and hold repair on extracted parasitics, then
+# routing of the nets that the repair changed and of the nets around them
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set flow_dir [file dirname [file normalize [info script]]]
+set base $::env(RSP_TOP_BASE_RESULTS)
+read_db $base/6_final.odb
+remove_fillers
+# The routed base's constraints keep the flow-only exceptions of the tree stage
+# (post_cts.tcl), so the repair here sees what the flow's repair saw.
+read_sdc $base/6_final.sdc
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+# Extracted parasitics. The resizer estimates every net that it changes from placement,
+# so the estimate comes first and extraction then replaces it on every net that stays
+# as routed. Clock wires are estimated as the H-tree's wide wires, as in the tree stage.
+set_wire_rc -clock -resistance $::env(RSP_HTREE_WIRE_RES) -capacitance $::env(RSP_HTREE_WIRE_CAP)
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $base/6_final.spef
+}
+
+proc report_eco {label} {
+  set setup [worst_slack -scene slow -max]
+  set setup_tns [total_negative_slack -scene slow -max]
+  set hold [worst_slack -scene fast -min]
+  set hold_tns [total_negative_slack -scene fast -min]
+  set slew_misses [sta::max_slew_violation_count]
+  set slew_slack [sta::max_slew_check_slack]
+  utl::info FLW 950 [format "ECO %s: setup WNS at SS %.1f ps (TNS %.1f), hold WNS at FF %.1f ps (TNS %.1f), %d slew misses, worst slew slack %.1f ps." \
+    $label $setup $setup_tns $hold $hold_tns $slew_misses $slew_slack]
+}
+report_eco "before repair"
+
+# Cells as routed, fill aside
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+source $flow_dir/fastroute.tcl
+global_route -start_incremental
+
+# Slew repair, with 10% of margin for the far pins of long nets
+repair_design -slew_margin 10
+
+# Setup and hold repair. The constraints carry the specification's 10 ps hold
+# uncertainty; rerouting moves the repaired paths by a few ps, so hold is repaired to
+# 4 ps and setup to 10 ps above them.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 4 -setup_margin 10 -verbose
+report_eco "after repair"
+
+# Legal placement of new and resized cells only
+set changed {}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set removed [expr {[dict size $masters] + [llength $changed] - [llength [$block getInsts]]}]
+utl::info FLW 951 "ECO changed [llength $changed] cells and removed $removed."
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The router computes pin access again for every cell beside a changed one, and an old
+# wire that no longer meets an access point stops it with DRT-1231. So the wires of all
+# signal nets on a changed cell or on a cell within RSP_TOP_ECO_REACH um of one are taken
+# up and routed again along new guides. Cells are binned by location to find neighbours.
+set reach [expr {round($::env(RSP_TOP_ECO_REACH) * $dbu)}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key "[expr {[$box xMin] / $reach}],[expr {[$box yMin] / $reach}]"
+  dict lappend bins $key $inst
+}
+set near [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set bin_x [expr {[$box xMin] / $reach}]
+  set bin_y [expr {[$box yMin] / $reach}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$bin_x + $dx}],[expr {$bin_y + $dy}]"
+      if {[dict exists $bins $key]} {
+        foreach neighbour [dict get $bins $key] {
+          dict set near [$neighbour getName] $neighbour
+        }
+      }
+    }
+  }
+}
+set rerouted [dict create]
+dict for {name inst} $near {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $rerouted [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set rerouted [$net getName] 1
+  }
+}
+utl::info FLW 952 "ECO reroutes [dict size $rerouted] signal nets on [dict size $near] cells near the changes."
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Detailed routing, with the flow's own antenna repair
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+  -droute_end_iter 64 -verbose 1]
+# A net that still stops the router with DRT-1231 loses its wire too, and the route
+# starts again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_arguments} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 8 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name term_name]} {
+    error $message
+  }
+  set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+  utl::info FLW 954 "ECO reroutes [$net getName] after DRT-1231 on $inst_name/$term_name."
+  odb::dbWire_destroy [$net getWire]
+}
+if {[repair_antennas]} {
+  detailed_route {*}$route_arguments
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 953 "The ECO left unrouted nets."
+}
+
+# Fill and supply connections. global_connect leaves the supply pins of do-not-touch cells
+# alone, and the clock pad buffers that post_cts.tcl adds after the H-tree's own
+# global_connect are do-not-touch, so their mark is lifted while the supplies are tied.
+filler_placement $::env(FILL_CELLS)
+set untouched {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouched $inst
+  }
+}
+global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  utl::error FLW 955 "$open_supplies supply pins are on no net after global_connect."
+}
+check_placement
+
+# The database is written ahead of extraction, which drops the router's patches.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Timing once extracted
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_fill.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
+}
+report_eco "after routing"
