@@ -8,20 +8,30 @@ set base $::env(RSP_TOP_BASE_RESULTS)
 read_db $base/6_final.odb
 remove_fillers
 # The routed base's constraints keep the flow-only exceptions of the tree stage
-# (post_cts.tcl), so the repair here sees what the flow's repair saw.
-read_sdc $base/6_final.sdc
+# (post_cts.tcl), so the repair here sees what the flow's repair saw, with one change: hold
+# from axi_clk is repaired here, and that exception is left out of the copy that this
+# session reads. In this two-corner session the divided clock takes the slow corner's
+# latency up to its divider at the fast corner too, which makes a path from axi_clk look
+# better at FF, never worse, so its repair is never overdone. Sign-off of the trial route
+# read -62 ps at SS on a scan path from the register block (axi_clk) into the
+# configuration bridge (core_clk), which the flow had not repaired. Paths into axi_clk
+# stay excluded, since they look up to 300 ps worse here than at sign-off.
+set sdc_file [open $base/6_final.sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set exception "set_false_path -hold\\\n    -from \[get_clocks {axi_clk}\]\n"
+set first [string first $exception $sdc_text]
+if {$first < 0 || [string first $exception $sdc_text [expr {$first + 1}]] >= 0} {
+  utl::error FLW 958 "The routed base's constraints do not hold the flow-only hold exception from axi_clk once."
+}
+set sdc_file [open $::env(RESULTS_DIR)/eco_input.sdc w]
+puts -nonewline $sdc_file [string map [list $exception ""] $sdc_text]
+close $sdc_file
+read_sdc $::env(RESULTS_DIR)/eco_input.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics. The resizer estimates every net that it changes from placement,
-# so the estimate comes first and extraction then replaces it on every net that stays
-# as routed. Clock wires are estimated as the H-tree's wide wires, as in the tree stage.
-set_wire_rc -clock -resistance $::env(RSP_HTREE_WIRE_RES) -capacitance $::env(RSP_HTREE_WIRE_CAP)
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $base/6_final.spef
-}
 
 proc report_eco {label} {
   set setup [worst_slack -scene slow -max]
@@ -33,7 +43,6 @@ proc report_eco {label} {
   utl::info FLW 950 [format "ECO %s: setup WNS at SS %.1f ps (TNS %.1f), hold WNS at FF %.1f ps (TNS %.1f), %d slew misses, worst slew slack %.1f ps." \
     $label $setup $setup_tns $hold $hold_tns $slew_misses $slew_slack]
 }
-report_eco "before repair"
 
 # Cells as routed, fill aside
 set block [ord::get_db_block]
@@ -45,6 +54,100 @@ foreach inst [$block getInsts] {
 
 source $flow_dir/fastroute.tcl
 global_route -start_incremental
+
+# Clock leaf split. The tree builder's leaf clusters of 30 registers reach up to 90 um along
+# the east strip, and routed on M4 and M5 their far registers saw clock edges of 102 ps at TT
+# on the trial route, against sign-off's 60. Each leaf net whose registers span more than
+# RSP_TOP_ECO_LEAF_SPAN um (half perimeter) gets a second buffer of the leaf's own kind on
+# the same parent net, at the centre of the far half of its registers, which it then drives.
+# Both halves keep one buffer level, so the registers' depth in the tree is unchanged.
+set leaf_span [expr {$::env(RSP_TOP_ECO_LEAF_SPAN) * $dbu}]
+set split_count 0
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set leaf [$driver getInst]
+  if {[$leaf isDoNotTouch] || [$leaf findITerm A] eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      set registers_only 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {!$registers_only || [llength $sinks] < 4} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $leaf_span} {
+    continue
+  }
+  # The far half along the longer side, from the leaf buffer
+  set axis [expr {$width >= $height ? 1 : 2}]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set leaf_coordinate [expr {$axis == 1 ? $leaf_x : $leaf_y}]
+  set ordered [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $ordered] / 2}]
+  set low [lrange $ordered 0 [expr {$half - 1}]]
+  set high [lrange $ordered $half end]
+  set low_centre [expr {[tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]] / [llength $low]}]
+  set high_centre [expr {[tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]] / [llength $high]}]
+  set far [expr {abs($high_centre - $leaf_coordinate) >= abs($low_centre - $leaf_coordinate) ? $high : $low}]
+  set master [$leaf getMaster]
+  set name "clk_leaf_split_$split_count"
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / [llength $far]}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / [llength $far]}]
+  $buffer setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $new_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  set parent [[$leaf findITerm A] getNet]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $new_net
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  lappend split_nets $net $new_net $parent
+  utl::info FLW 956 [format "Split clock leaf %s (%d registers over %.1f um) with %s." [$net getName] \
+    [llength $sinks] [expr {double($width + $height) / $dbu}] [$buffer getName]]
+  incr split_count
+}
+utl::info FLW 957 "$split_count clock leaf nets split."
+
+# Extracted parasitics. The resizer estimates every net that it changes from placement,
+# so the estimate comes first and extraction then replaces it on every net that stays
+# as routed. Clock wires are estimated as the H-tree's wide wires, as in the tree stage.
+# A split leaf net keeps its extracted wire to the registers that it no longer drives, so
+# its own buffer's delay is read a little slow until the routed timing at the end.
+set_wire_rc -clock -resistance $::env(RSP_HTREE_WIRE_RES) -capacitance $::env(RSP_HTREE_WIRE_CAP)
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $base/6_final.spef
+}
+report_eco "before repair"
 
 # Slew repair, with 10% of margin for the far pins of long nets
 repair_design -slew_margin 10
@@ -118,6 +221,13 @@ dict for {name inst} $near {
       odb::dbWire_destroy $wire
     }
     dict set rerouted [$net getName] 1
+  }
+}
+# The split clock nets and their parents are routed again too.
+foreach net [lsort -unique $split_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
 utl::info FLW 952 "ECO reroutes [dict size $rerouted] signal nets on [dict size $near] cells near the changes."

@@ -70,11 +70,14 @@ RSP_TOP_ECO_VARIANT = $(if $(filter base,$(RSP_TOP_VARIANT)),eco,$(RSP_TOP_VARIA
 RSP_TOP_ECO_RESULTS = $(RSP_TOP_WORK)/results/asap7/rsp_top/$(RSP_TOP_ECO_VARIANT)
 # Cells within this many um of a changed cell have their nets routed again
 RSP_TOP_ECO_REACH ?= 2
+# Clock leaf nets whose registers span more than this (um, half perimeter) are split
+RSP_TOP_ECO_LEAF_SPAN ?= 55
 .PHONY: rsp_top-eco
 rsp_top-eco: rsp_top-routing-view
 	$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_ECO_VARIANT) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/rsp_top/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  RSP_TOP_BASE_RESULTS=$(RSP_TOP_RESULTS) RSP_TOP_ECO_REACH=$(RSP_TOP_ECO_REACH)
+	  RSP_TOP_BASE_RESULTS=$(RSP_TOP_RESULTS) RSP_TOP_ECO_REACH=$(RSP_TOP_ECO_REACH) \
+	  RSP_TOP_ECO_LEAF_SPAN=$(RSP_TOP_ECO_LEAF_SPAN)
 	cp $(RSP_TOP_ECO_RESULTS)/6_1_fill.sdc $(RSP_TOP_ECO_RESULTS)/6_final.sdc
 	$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_ECO_VARIANT) do-6_report
 	$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_ECO_VARIANT) do-gds
@@ -97,7 +100,13 @@ rsp_top-images-final: rsp_top-routing-view
 	$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/rsp_top/images.tcl \
 	  RUN_LOG_NAME_STEM=images_final IMAGE_DIR=$(RSP_TOP_WORK)/images IMAGE_STAGE=final
 
-# The top from its sources to GDS, for make signoff
+# The top from its sources to the ECO'd GDS, for make signoff. The ECO runs again only when
+# the routed base or its script is newer than its GDS.
 .PHONY: rsp_top-build
+$(RSP_TOP_WORK)/results/asap7/rsp_top/eco/6_final.gds: $(RSP_TOP_WORK)/results/asap7/rsp_top/base/6_final.odb \
+  $(CURDIR)/flow/rsp_top/eco.tcl
+	$(MAKE) rsp_top-eco RSP_TOP_VARIANT=base
+
 rsp_top-build: rsp_top-routing-view
-	$(RSP_TOP_ORFS) finish
+	$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=base finish
+	$(MAKE) $(RSP_TOP_WORK)/results/asap7/rsp_top/eco/6_final.gds
