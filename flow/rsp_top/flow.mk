@@ -78,6 +78,17 @@ rsp_top-eco: rsp_top-routing-view
 	  RUN_SCRIPT=$(CURDIR)/flow/rsp_top/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  RSP_TOP_BASE_RESULTS=$(RSP_TOP_RESULTS) RSP_TOP_ECO_REACH=$(RSP_TOP_ECO_REACH) \
 	  RSP_TOP_ECO_LEAF_SPAN=$(RSP_TOP_ECO_LEAF_SPAN)
+	$(MAKE) rsp_top-handoff RSP_TOP_VARIANT=$(RSP_TOP_VARIANT)
+
+# The ECO'd top is read again against the engine's delivered abstract, then reported and
+# streamed to GDS
+.PHONY: rsp_top-handoff
+rsp_top-handoff:
+	$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_ECO_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/rsp_top/handoff_def.tcl RUN_LOG_NAME_STEM=6_handoff_def
+	$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_ECO_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/rsp_top/handoff_db.tcl RUN_LOG_NAME_STEM=6_handoff_db \
+	  RSP_TOP_ABSTRACT_LEF=$(CURDIR)/build/rsp_engine/abstract/rsp_engine.lef
 	cp $(RSP_TOP_ECO_RESULTS)/6_1_fill.sdc $(RSP_TOP_ECO_RESULTS)/6_final.sdc
 	$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_ECO_VARIANT) do-6_report
 	$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_ECO_VARIANT) do-gds
