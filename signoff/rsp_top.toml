@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/rsp_top/results/asap7/rsp_top/base/1_2_yosys.v"
-odb = "build/rsp_top/results/asap7/rsp_top/base/6_final.odb"
-gds = "build/rsp_top/results/asap7/rsp_top/base/6_final.gds"
+odb = "build/rsp_top/results/asap7/rsp_top/eco/6_final.odb"
+gds = "build/rsp_top/results/asap7/rsp_top/eco/6_final.gds"
 
 # Ports that the specification gives no budget (axi_phase, scan), and the drivers and loads
 # of all ports
