@@ -151,3 +151,14 @@ is the global router's, and area is the standard-cell area without macros.
      - -
      - not read
      - :doc:`rsp_top_05_global_route`
+   * - rsp_top 06
+     - top
+     - 95d10f4
+     - trial: routed without repair after the tree stage, GDS, sign-off timing and layout groups FAIL
+     - -287.9 (sign-off)
+     - -7,950 (sign-off)
+     - -89.7 (sign-off)
+     - 0 after 28 of 40 iterations
+     - 0 (router)
+     - 6,493.4 (sign-off, without macros)
+     - :doc:`rsp_top_06_trial_route`
