@@ -154,7 +154,7 @@ is the global router's, and area is the standard-cell area without macros.
    * - rsp_top 06
      - top
      - 95d10f4
-     - trial: routed without repair after the tree stage, GDS, sign-off timing and layout groups FAIL
+     - trial: routed without repair after the tree stage, GDS, whole sign-off FAIL
      - -287.9 (sign-off)
      - -7,950 (sign-off)
      - -89.7 (sign-off)

@@ -95,3 +95,52 @@ Diagnosis and what followed
   abstract in place of the routing view; the top-level M5 blockage comes along. On this
   database the step read the abstract's M5 obstruction over 99% of each engine, and failed
   (2%) when given the routing view instead.
+
+Whole sign-off of the trial route
+---------------------------------
+
+With the structure allowances of commit 7bed6c5 not yet in place, the whole command ran on
+the same trial database in both modes (``signoff run`` on the trial copy of the
+configuration, ``-j 6``, 52 minutes, most of it drc). Its verdict line::
+
+   SIGNOFF FAIL rsp_top_trial (not signed off): 21 passed; failed: structure, macros, grid, ir, drc, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Passed: lock, size, placement, design, crossings, equiv, parasitics, corners, coverage,
+exceptions, constrained, sdc, lvs, power, routing, bench, rtl, gatesim (24 of 24), mutants,
+levels (the engine's whole run of this session, ``SIGNOFF PASS``) and goals. The failures
+not shown above:
+
+::
+
+   FAIL  structure    4 of 6 items passed, 55 s
+           fail constant_output: 5 constant outputs not listed under [[allow]] what = "constant_output": ack_out_data[319], dlv_out_data[70], dlv_out_data[71], s_axi_bresp[0], s_axi_rresp[0]
+           fail unread_input: 13 unread inputs not listed under [[allow]] what = "unread_input": seg_in_data[59], seg_in_data[60], seg_in_data[61], seg_in_data[62], seg_in_data[63] and 8 more
+   FAIL  drc          3 of 4 items passed, 3005 s
+           fail rule/M6.W.2: 778 of 'Max. vertical width of M6 : 640nm' at (18.43, 125.80) in rsp_top, (563.83, 125.80) in rsp_top, (12.84, 110.97) in rsp_top and 775 more; stock blocks have none
+           note: the deck ran on 300 of the die's 1500 windows; --seed draws others
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for rsp_top_trial: run once with --record, and commit it
+
+- structure: these are the reserved bits of the descriptors and bit 0 of the AXI
+  responses, which carry only OKAY or SLVERR. They are now listed under ``[[allow]]`` in
+  ``signoff/rsp_top.toml`` with those reasons.
+- drc M6.W.2: the three markers named lie where the clock trunk and the H-tree's legs meet
+  in the west strip and at the east strip's root, on the wide non-default rule's M6 wires.
+  The cause was not examined in this session; it stays a miss of the routed top.
+- record: the trial configuration has no row, since its figures are not the top's.
+
+The project's own scripts on the trial database
+-----------------------------------------------
+
+- ``scripts/signoff/flat_sta.py`` on the two levels' sign-off outputs (the top's trial run
+  and the engine's whole run of this session) ran all four sessions, but every flat script
+  then stopped with ``ERROR func SS: 4171 loaded nets have no parasitics``. The nets named
+  are the engines' port nets (for example ``u_engine_0/hold6613/A`` on ``seg_data[0]``):
+  each level's SPEF holds only its own side of a port net, and OpenSTA keeps one parasitic
+  network per net, so the engine's side of every boundary net is left without one. The
+  flat session needs the two sides stitched into one network at the engine's pin; that is
+  not written yet, so flat timing, insertion, skew and tap spread were not measured.
+- ``hold_buffers.py``: engine 9.20%, top 13.17% (11,730 cells, 855.1 of 6,493.4 um2) of
+  cell area: a miss at the top.
+- ``slvt_share.py``: engine 17.76%, top 0.00%.
+- ``scan_chains.py``: engine 8 chains of 520 flops, top 80 chains of 520 to 585 flops.
