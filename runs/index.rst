@@ -162,3 +162,14 @@ is the global router's, and area is the standard-cell area without macros.
      - 0 (router)
      - 6,493.4 (sign-off, without macros)
      - :doc:`rsp_top_06_trial_route`
+   * - rsp_top 07
+     - top
+     - 95d10f4, ECO 6f8284b
+     - routed (0 violations), GDS; closing ECO repaired, still rerouting at the stop
+     - +10.4 (ECO, before reroute)
+     - 0
+     - +4.0 (ECO, before reroute)
+     - 0 after 28 of 40 iterations
+     - 0 (router)
+     - not read
+     - :doc:`rsp_top_07_route_and_eco`

@@ -16,33 +16,39 @@ dispatcher and register block in the west strip, the output arbiter in the east 
 only buffers in the channels. runs/images/rsp_engine_route.png shows the routed engine.
 
 **The design is not signed off.** The engine partition alone gives `SIGNOFF PASS` after
-its closing ECO (run rsp_engine 07). The top has its clock tree (the scripted trunk and
-H-tree to nine taps) on a widened floorplan, and since run rsp_top 05 its global route
-finishes without overflow: the top now routes against a routing view of the engine whose
-M5 obstruction is cut to edge bands, with a top-level M5 blockage over each engine's
-interior, because the global router halved M6 over the abstract's whole-area M5
-obstruction. The top has no detailed route, GDS or sign-off run yet, and no figure across
-both levels has been measured. The RTL is frozen (doc/specification.rst, RTL freeze).
+its closing ECO (run rsp_engine 07, run again whole in this session with the same verdict).
+The top has been routed to GDS once, as a trial of its tree-stage database without the
+repair that follows the tree (run rsp_top 06), and the whole sign-off command ran on that
+trial in both modes: 21 checks pass, and structure, macros, grid, ir, drc, slack, clocks,
+electrical and record fail (runs/rsp_top_06_trial_route.rst). Each failure but drc and the
+timing ones led to a change in the top's closing ECO (`make rsp_top-eco`) or its hand-off
+database (`make rsp_top-handoff`). The flow's own route with repair (run rsp_top 07) is
+routed, and its ECO was still running at this stop, so the top that `make signoff` reads
+has no sign-off run yet. No flat figure across both levels has been measured: the flat
+sessions leave the engines' port nets without parasitics. The RTL is frozen
+(doc/specification.rst, RTL freeze).
 
-![Top after its clock tree, run rsp_top 05](runs/images/rsp_top_cts.png)
+![Routed top, trial run rsp_top 06](runs/images/rsp_top_06_trial_route.png)
 
 ## Targets and results
 
-Figures come from the runs named, on the commits given in runs/index.rst (this table was
-brought to them at commit 367c44c and its successor, and the top's tree-stage figures to run rsp_top 05 at commit 8c8902d); the testbench figures come from commit f3cd542 (CI runs them on every landing). "Engine" figures
-are of the partition alone; flat figures across both levels have not been measured yet.
+Figures come from the runs named, on the commits given in runs/index.rst. The top's
+sign-off figures are of the trial route of run rsp_top 06 (commit 95d10f4), which had no
+repair after its clock tree, so its timing and slew misses are expected there; the testbench
+figures come from commit f3cd542 and the top's sign-off bench of run rsp_top 06 (CI runs
+them on every landing). "Engine" figures are of the partition alone.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
-| 800 MHz, setup met flat at SS | engine alone +8.0 ps; top +11.5 ps at its tree stage (placement parasitics); flat not run | sign-off, run rsp_engine 07; run rsp_top 02 |
-| hold met flat at FF | engine alone +8.9 ps; top +3.5 ps at its tree stage; flat not run | sign-off, run rsp_engine 07; run rsp_top 05 |
-| insertion at most 600 ps (700 behind the divider) | estimate at the tree stage: top registers 624 to 669 ps (run rsp_top 05; 623 to 664 in run rsp_top 02), engine registers about 610 to 685 ps at SS (missed); extracted figure not measured | run rsp_top 02 |
+| 800 MHz, setup met flat at SS | engine alone +8.0 ps; top trial route -287.9 ps (unrepaired; the ECO's repair read +10.4 ps on run rsp_top 07 before its reroute); flat not measured | sign-off, runs rsp_engine 07 and rsp_top 06; run rsp_top 07 ECO log |
+| hold met flat at FF | engine alone +8.9 ps; top trial route -89.7 ps (unrepaired; +4.0 ps after the ECO's repair of run rsp_top 07, before its reroute); flat not measured | as above |
+| insertion at most 600 ps (700 behind the divider) | estimate at the tree stage: top registers 624 to 669 ps, engine registers about 610 to 685 ps at SS (missed); extracted figure not measured | runs rsp_top 02 and 05 |
 | skew at most 100 ps across the hierarchy | engine alone 59 ps; estimate at the tree stage about 75 ps across both levels; extracted figure not measured | run rsp_engine 07; run rsp_top 02 |
 | tap arrivals within 15 ps | estimate at the tree stage 8.0 ps (SS), 3.9 ps (FF); extracted figure not measured | run rsp_top 02 |
-| hold buffers under 10% of cell area | engine 9.2% (4,599 buffers); top not routed | run rsp_engine 07 |
-| SLVT at most 35% of cells | engine 17.7% (4,708 of 26,550); top 0% | run rsp_engine 04 final database; top placement report |
-| static IR drop at most 3% (engine share 1.0%) | engine 0.11% | sign-off ir, run rsp_engine 07 |
-| no scan chain over 800 flops | engine 8 chains of 520; top's own 16 chains of 584 to 585 | run rsp_engine 04 and scan shift simulation; top placement |
+| hold buffers under 10% of cell area | engine 9.20% (4,599 buffers); top 13.17% on the trial route (missed) | run rsp_engine 07; run rsp_top 06 |
+| SLVT at most 35% of cells | engine 17.8%; top 0% on the trial route | run rsp_top 06, scripts/signoff/slvt_share.py |
+| static IR drop at most 3% (engine share 1.0%) | engine 0.11%; top not measured (74 clock pad buffers had no supply on the trial route) | sign-off ir, runs rsp_engine 07 and rsp_top 06 |
+| no scan chain over 800 flops | engine 8 chains of 520; top 80 chains of 520 to 585, 16 of them the top's own | scripts/signoff/scan_chains.py on run rsp_top 06 |
 | 800 M segments/s | 800 (all eight engines); trains of eight 800; random indices 652 | top testbench, workload and trains runs |
 | segment-in to ACK-out at most 20 cycles | 18 | top testbench, workload run |
 | engine utilization 54% at start | 54.2% at synthesis | run rsp_engine 01 |
@@ -56,9 +62,9 @@ are of the partition alone; flat figures across both levels have not been measur
 | RTL of both levels, `RANGE_SLOTS` = 5 | frozen from commit ca3bd7d (engine 127.224 x 104.76 um, top 598.914 x 249.75 um) |
 | engine and top testbenches, mutants | pass in CI; two engine survivors listed in doc/verification.rst |
 | engine flow | routed to GDS, closing ECO (`make rsp_engine-eco`), whole sign-off `SIGNOFF PASS` (run rsp_engine 07); views rewritten from the ECO'd database |
-| top flow | placed on the widened floorplan, clock tree built and repaired (setup +15.9 ps at SS, hold +3.5 ps at FF, placement parasitics, 3,922 hold buffers); global route without overflow after 28 extra iterations (run rsp_top 05, commit 8c8902d); the stage's repair on global-route parasitics (1,899 slew buffers, setup -126 to +13.5 ps, hold repair of 3,403 endpoints) was still running at the stop, so no global-routed database was saved; detailed routing, GDS and sign-off open |
+| top flow | trial route of the tree-stage database to GDS, whole sign-off FAIL (run rsp_top 06); the flow's own route with global-route repair (623 hold buffers at 4 ps, 1,899 slew buffers) routed with 0 violations (run rsp_top 07), its closing ECO (128 clock leaf splits, 4,790 hold buffers, setup +10.4 ps) still rerouting at this stop; hand-off database against the delivered abstract written by `make rsp_top-handoff` |
 | four-state reset simulation, scan shift simulation | pass on the netlists (`make xcheck`, `make scan-shift`) |
-| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | written (`make signoff`, scripts/signoff/), each seen to fail on a bad input; run on the engine, not yet on a routed top |
+| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | written (`make signoff`, scripts/signoff/), each seen to fail on a bad input; run on the trial route of run rsp_top 06, where the flat sessions left the engines' port nets without parasitics, so the four flat scripts stopped with an error |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
 | RTL freeze | declared |
 
@@ -98,7 +104,8 @@ and scan check, and the early sign-off runs of the placed engine and the synthes
 | Target | Does |
 | --- | --- |
 | `rsp_engine-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco`, `-abstract` | engine flow by stage, restarting from the saved stage; `-eco` is the closing ECO on the routed database |
-| `rsp_top-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-final` | top flow by stage |
+| `rsp_top-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco`, `-handoff` | top flow by stage; `-eco` is the closing ECO on the routed database, `-handoff` reads it again against the engine's abstract and writes the GDS |
+| `rsp_top-images`, `rsp_top-images-final` | pictures of the top after its clock tree and routed |
 | `signoff` | the sign-off command at both levels, then the project's own scripts (build/signoff/summary.txt) |
 | `bench-engine`, `bench-top` | lock, design and bench checks of one level |
 | `xcheck`, `scan-shift` | four-state reset simulation, scan shift simulation |
