@@ -115,16 +115,14 @@ if {[catch {
 
   # Parasitics
   stage "reading parasitics"
-  # The netlists are read from Verilog, so the SPEF's own divider is left to the reader,
-  # which then escapes the slashes of flat names as the Verilog reader did.
-  set top_spef [need_file [setting FLAT_TOP_SPEF]]
+  # The timer keeps one parasitic network per flat net, so with engines we read the
+  # stitched SPEF, in which each boundary net already holds its engine side. That file
+  # uses / as divider and escapes the slashes of flat names, as the Verilog reader does.
+  set spef [need_file [setting FLAT_TOP_SPEF]]
   if {$engine_copies > 0} {
-    set engine_spef [need_file [setting FLAT_ENGINE_SPEF]]
+    set spef [need_file [setting FLAT_STITCHED_SPEF]]
   }
-  read_spef $top_spef
-  foreach engine $engines {
-    read_spef -path [get_full_name $engine] $engine_spef
-  }
+  read_spef $spef
 
   # Constraints
   stage "reading constraints"
@@ -154,8 +152,8 @@ if {[catch {
 
   # Once the SDC has asked for an arrival, the timer keeps each net's reduced model, which
   # its later set_load does not reach. The loads are on the top's ports, so we read the
-  # top's SPEF again.
-  read_spef $top_spef
+  # parasitics again.
+  read_spef $spef
 
   # Annotation
   stage "checking annotation"

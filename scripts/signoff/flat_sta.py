@@ -5,14 +5,19 @@ import argparse
 import glob
 import gzip
 import os
+import re
 import subprocess
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from stitch_spef import StitchError, stitch  # noqa: E402
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 SESSION = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_session.tcl")
 LIBRARY_DIR = "/opt/orfs/flow/platforms/asap7/lib/NLDM"
 SRAM_LIBRARY = os.path.join(LIBRARY_DIR, "fakeram_256x64.lib")
 THRESHOLDS = ("RVT", "LVT", "SLVT")
+PARALLEL = 2
 # Library releases as the platform lists them for its corners
 GROUPS = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SIMPLE": "211120", "SEQ": "220123"}
 
@@ -65,6 +70,12 @@ def parasitics(directory, corner):
     return path
 
 
+def engine_instances(netlist, module):
+    pattern = re.compile(rf"^\s*{re.escape(module)}\s+(\S+)\s*\(")
+    with open(netlist) as verilog:
+        return [match.group(1) for match in map(pattern.match, verilog) if match]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-netlist", required=True)
@@ -98,10 +109,28 @@ def main():
     os.makedirs(out, exist_ok=True)
 
     status = 0
+    sessions = []
     for corner in corners:
         libs = libraries(corner, os.path.join(out, "liberty", corner))
         top_spef = parasitics(arguments.top_parasitics, corner)
-        engine_spef = parasitics(arguments.engine_parasitics, corner) if arguments.engine_copies > 0 else ""
+        stitched_spef = ""
+        if arguments.engine_copies > 0:
+            engine_spef = parasitics(arguments.engine_parasitics, corner)
+
+            # The session checks the copies too, but only after a long stitch.
+            instances = engine_instances(arguments.top_netlist, arguments.engine_module)
+            if len(instances) != arguments.engine_copies:
+                fail(f"{len(instances)} instances of {arguments.engine_module}, {arguments.engine_copies} expected")
+
+            stitched_spef = os.path.join(out, f"{corner}.stitched.spef")
+            print(f"flat_sta: stitching {corner} parasitics", flush=True)
+            try:
+                counts = stitch(top_spef, engine_spef, stitched_spef, instances[0].rstrip("0123456789"))
+            except (StitchError, OSError) as error:
+                fail(f"stitching {corner} parasitics: {error}")
+            print(f"flat_sta: {counts['merged']} top nets merged with {counts['pieces']} engine port nets, "
+                  f"{counts['copied']} engine nets copied, {counts['unmatched']} engine port nets without a top net, "
+                  f"{counts['unloaded']} top nets at an unloaded engine port", flush=True)
         for entry in modes:
             mode, _, sdc = entry.partition("=")
             if not os.path.isfile(os.path.join(ROOT, sdc)):
@@ -118,23 +147,34 @@ def main():
                                FLAT_TOP_NETLIST=os.path.abspath(arguments.top_netlist),
                                FLAT_ENGINE_NETLIST=os.path.abspath(arguments.engine_netlist or ""),
                                FLAT_TOP_SPEF=os.path.abspath(top_spef),
-                               FLAT_ENGINE_SPEF=os.path.abspath(engine_spef) if engine_spef else "",
+                               FLAT_STITCHED_SPEF=stitched_spef,
                                FLAT_SDC=sdc, FLAT_ENGINE_MODULE=arguments.engine_module,
                                FLAT_ENGINE_COPIES=str(arguments.engine_copies),
                                FLAT_ENGINE_CLOCK=arguments.engine_clock,
                                FLAT_TAPS=arguments.taps, FLAT_PATH_COUNT=str(arguments.paths))
-            print(f"flat_sta: {mode} at {corner}", flush=True)
-            with open(os.path.join(session, "sta.log"), "w") as log:
-                result = subprocess.run(["sta", "-no_splash", "-no_init", "-threads", "2", "-exit", SESSION],
-                                        env=environment, stdout=log, stderr=subprocess.STDOUT)
+            sessions.append((mode, corner, session, environment))
+
+    # Two sessions at a time, two threads each
+    running = []
+    for index, (mode, corner, session, environment) in enumerate(sessions):
+        print(f"flat_sta: {mode} at {corner}", flush=True)
+        with open(os.path.join(session, "sta.log"), "w") as log:
+            process = subprocess.Popen(["sta", "-no_splash", "-no_init", "-threads", "2", "-exit", SESSION],
+                                       env=environment, stdout=log, stderr=subprocess.STDOUT)
+        running.append((mode, corner, session, process))
+        if len(running) < PARALLEL and index + 1 < len(sessions):
+            continue
+        for mode, corner, session, process in running:
+            process.wait()
             with open(os.path.join(session, "sta.log")) as log:
                 errors = [line.rstrip() for line in log if line.startswith("flat_session error:")]
-            if result.returncode != 0 or errors:
-                print(f"flat_sta: {mode} at {corner} failed (exit {result.returncode}), "
+            if process.returncode != 0 or errors:
+                print(f"flat_sta: {mode} at {corner} failed (exit {process.returncode}), "
                       f"see {session}/sta.log")
                 for line in errors:
                     print(f"  {line}")
                 status = 2
+        running = []
     sys.exit(status)
 
 
