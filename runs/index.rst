@@ -165,7 +165,7 @@ is the global router's, and area is the standard-cell area without macros.
    * - rsp_top 07
      - top
      - 95d10f4, ECO 6f8284b
-     - routed (0 violations), GDS; closing ECO repaired, still rerouting at the stop
+     - routed (0 violations), GDS; closing ECO repaired, stopped in its incremental global route after 2 h
      - +10.4 (ECO, before reroute)
      - 0
      - +4.0 (ECO, before reroute)

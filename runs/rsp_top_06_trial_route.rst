@@ -133,13 +133,37 @@ The project's own scripts on the trial database
 -----------------------------------------------
 
 - ``scripts/signoff/flat_sta.py`` on the two levels' sign-off outputs (the top's trial run
-  and the engine's whole run of this session) ran all four sessions, but every flat script
-  then stopped with ``ERROR func SS: 4171 loaded nets have no parasitics``. The nets named
-  are the engines' port nets (for example ``u_engine_0/hold6613/A`` on ``seg_data[0]``):
-  each level's SPEF holds only its own side of a port net, and OpenSTA keeps one parasitic
-  network per net, so the engine's side of every boundary net is left without one. The
-  flat session needs the two sides stitched into one network at the engine's pin; that is
-  not written yet, so flat timing, insertion, skew and tap spread were not measured.
+  and the engine's whole run of this session) first left 4,171 loaded nets without
+  parasitics, and every flat script stopped with ``ERROR func SS: 4171 loaded nets have no
+  parasitics``. They were the engines' port nets (for example ``u_engine_0/hold6613/A`` on
+  ``seg_data[0]``): each level's SPEF holds only its own side of a port net, and OpenSTA
+  keeps one parasitic network per net. ``scripts/signoff/stitch_spef.py`` (commit fbd3a62)
+  now joins the two SPEFs into one flat file, merging each engine's port net into the top
+  net at that pin. Run again (9 minutes), all four sessions read 0 unannotated nets, and
+  the flat scripts gave:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Script
+       - Result (limit)
+     * - ``flat_timing.py``
+       - setup -287.9 ps at SS; hold -63.4 ps at SS and -96.6 ps at FF, 1,227 endpoints at FF,
+         worst from ``u_engine_3`` ``res_data`` into the arbiter's beat registers with
+         -197 ps of clock skew (0)
+     * - ``clock_insertion.py``
+       - core_clk 811.5 ps at SS, 582.9 ps at FF (600); axi_clk 697.7 ps at SS (700)
+     * - ``clock_skew.py``
+       - core_clk 117.6 ps at SS, 121.9 ps at FF; boundary paths 232 ps (100)
+     * - ``tap_spread.py``
+       - 17.3 ps at SS, 16.9 ps at FF (15)
+
+  Timing is unrepaired here. The clock figures are not: the routed tree is about 140 ps
+  slower than the tree stage's estimate (top registers 745 to 812 ps at SS against 624 to
+  669), and its taps spread more than twice as far. The tree stage estimates clock wires as
+  the H-tree's wide M6 wires, which the leaf nets on M4 and M5 are not. That estimate has
+  to come closer to the routed tree before insertion and skew can be judged at the tree
+  stage.
 - ``hold_buffers.py``: engine 9.20%, top 13.17% (11,730 cells, 855.1 of 6,493.4 um2) of
   cell area: a miss at the top.
 - ``slvt_share.py``: engine 17.76%, top 0.00%.

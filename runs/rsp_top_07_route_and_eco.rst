@@ -67,8 +67,11 @@ The ECO log of this run::
 Legalizing the new cells moved cells by up to 51.7 um (0.8 um on average) and added 4% of
 wire length. With hold buffers spread over the whole top, the 2 um reach around each change
 takes in nearly every net, so the ECO's incremental global route is in effect a whole one.
-It was still running after more than an hour, single-threaded, when the session stopped, so
-the ECO has no routed database, hand-off database, GDS or sign-off run.
+It ran single-threaded in ``GlobalRouter::endIncremental`` (maze routing, read with gdb)
+for two hours without finishing, against 28 minutes for the whole global route of the same
+top, and was stopped so that the session could land. The ECO therefore has no routed
+database, hand-off database, GDS or sign-off run. The next attempt should take up all
+guides and run a whole ``global_route`` after the repair instead of the incremental one.
 
 What is not known
 -----------------

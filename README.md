@@ -23,9 +23,9 @@ trial in both modes: 21 checks pass, and structure, macros, grid, ir, drc, slack
 electrical and record fail (runs/rsp_top_06_trial_route.rst). Each failure but drc and the
 timing ones led to a change in the top's closing ECO (`make rsp_top-eco`) or its hand-off
 database (`make rsp_top-handoff`). The flow's own route with repair (run rsp_top 07) is
-routed, and its ECO was still running at this stop, so the top that `make signoff` reads
-has no sign-off run yet. No flat figure across both levels has been measured: the flat
-sessions leave the engines' port nets without parasitics. The RTL is frozen
+routed, but its ECO was stopped in an incremental global route that did not finish in two
+hours, so the top that `make signoff` reads has no sign-off run yet. Flat figures across both levels exist only for the trial route:
+insertion (812 ps), skew (118 ps) and tap spread (17.3 ps) all miss there. The RTL is frozen
 (doc/specification.rst, RTL freeze).
 
 ![Routed top, trial run rsp_top 06](runs/images/rsp_top_06_trial_route.png)
@@ -40,11 +40,11 @@ them on every landing). "Engine" figures are of the partition alone.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
-| 800 MHz, setup met flat at SS | engine alone +8.0 ps; top trial route -287.9 ps (unrepaired; the ECO's repair read +10.4 ps on run rsp_top 07 before its reroute); flat not measured | sign-off, runs rsp_engine 07 and rsp_top 06; run rsp_top 07 ECO log |
-| hold met flat at FF | engine alone +8.9 ps; top trial route -89.7 ps (unrepaired; +4.0 ps after the ECO's repair of run rsp_top 07, before its reroute); flat not measured | as above |
-| insertion at most 600 ps (700 behind the divider) | estimate at the tree stage: top registers 624 to 669 ps, engine registers about 610 to 685 ps at SS (missed); extracted figure not measured | runs rsp_top 02 and 05 |
-| skew at most 100 ps across the hierarchy | engine alone 59 ps; estimate at the tree stage about 75 ps across both levels; extracted figure not measured | run rsp_engine 07; run rsp_top 02 |
-| tap arrivals within 15 ps | estimate at the tree stage 8.0 ps (SS), 3.9 ps (FF); extracted figure not measured | run rsp_top 02 |
+| 800 MHz, setup met flat at SS | engine alone +8.0 ps; flat on the top's trial route -287.9 ps (unrepaired; the ECO's repair read +10.4 ps on run rsp_top 07 before its reroute) | sign-off, runs rsp_engine 07 and rsp_top 06; run rsp_top 07 ECO log |
+| hold met flat at FF | engine alone +8.9 ps; flat on the top's trial route -96.6 ps (unrepaired; +4.0 ps after the ECO's repair of run rsp_top 07, before its reroute) | as above |
+| insertion at most 600 ps (700 behind the divider) | flat on the trial route: core_clk 811.5 ps, axi_clk 697.7 ps at SS (missed; the tree stage had estimated 624 to 669 ps) | run rsp_top 06, scripts/signoff/clock_insertion.py |
+| skew at most 100 ps across the hierarchy | engine alone 59 ps; flat on the trial route 117.6 ps at SS, 121.9 ps at FF (missed) | run rsp_engine 07; run rsp_top 06 |
+| tap arrivals within 15 ps | extracted on the trial route 17.3 ps (SS), 16.9 ps (FF) (missed; estimate at the tree stage 8.0 and 3.9) | run rsp_top 06 |
 | hold buffers under 10% of cell area | engine 9.20% (4,599 buffers); top 13.17% on the trial route (missed) | run rsp_engine 07; run rsp_top 06 |
 | SLVT at most 35% of cells | engine 17.8%; top 0% on the trial route | run rsp_top 06, scripts/signoff/slvt_share.py |
 | static IR drop at most 3% (engine share 1.0%) | engine 0.11%; top not measured (74 clock pad buffers had no supply on the trial route) | sign-off ir, runs rsp_engine 07 and rsp_top 06 |
@@ -62,9 +62,9 @@ them on every landing). "Engine" figures are of the partition alone.
 | RTL of both levels, `RANGE_SLOTS` = 5 | frozen from commit ca3bd7d (engine 127.224 x 104.76 um, top 598.914 x 249.75 um) |
 | engine and top testbenches, mutants | pass in CI; two engine survivors listed in doc/verification.rst |
 | engine flow | routed to GDS, closing ECO (`make rsp_engine-eco`), whole sign-off `SIGNOFF PASS` (run rsp_engine 07); views rewritten from the ECO'd database |
-| top flow | trial route of the tree-stage database to GDS, whole sign-off FAIL (run rsp_top 06); the flow's own route with global-route repair (623 hold buffers at 4 ps, 1,899 slew buffers) routed with 0 violations (run rsp_top 07), its closing ECO (128 clock leaf splits, 4,790 hold buffers, setup +10.4 ps) still rerouting at this stop; hand-off database against the delivered abstract written by `make rsp_top-handoff` |
+| top flow | trial route of the tree-stage database to GDS, whole sign-off FAIL (run rsp_top 06); the flow's own route with global-route repair (623 hold buffers at 4 ps, 1,899 slew buffers) routed with 0 violations (run rsp_top 07), its closing ECO (128 clock leaf splits, 4,790 hold buffers, setup +10.4 ps) stopped after two hours in its incremental global route; hand-off database against the delivered abstract written by `make rsp_top-handoff` |
 | four-state reset simulation, scan shift simulation | pass on the netlists (`make xcheck`, `make scan-shift`) |
-| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | written (`make signoff`, scripts/signoff/), each seen to fail on a bad input; run on the trial route of run rsp_top 06, where the flat sessions left the engines' port nets without parasitics, so the four flat scripts stopped with an error |
+| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | written (`make signoff`, scripts/signoff/), each seen to fail on a bad input; run on the trial route of run rsp_top 06 after the two levels' SPEF were stitched into one (scripts/signoff/stitch_spef.py) |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
 | RTL freeze | declared |
 
