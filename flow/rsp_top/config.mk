@@ -63,7 +63,11 @@ export POST_PDN_TCL = $(RSP_TOP_FLOW)/engine_blockage.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+# The global router gives clock nets that drive no register (the H-tree, its legs and the
+# upper levels of the tree builder's trees) this lowest layer, and M7 as their highest. The
+# specification puts the H-tree on M6 and M7; with M4 as the lowest, 72% of the H-tree's
+# wire went on M4 in run rsp_top 08.
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 
 # Placement

@@ -11,7 +11,34 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 0.8 -pitch 21.6 -offset 2.7
+# Each pair of M8 straps feeds the M5 straps of the engines beneath it. Sign-off's drop
+# analysis draws an engine's whole current from the middle of each of its M5 power pins,
+# so the pitch puts one pair across the middle of every engine, in both rows: six pitches
+# from the middle of row 0 to the middle of row 1. With the pitch of 21.6 um that left the
+# pairs 2 to 13 um off the middle, the routed top of run rsp_top 08 dropped 25.1 mV on VDD
+# at the engines of row 1 (3.6%, against 2%).
+set engine_middles {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "rsp_engine"} {
+    set box [$inst getBBox]
+    lappend engine_middles [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+set engine_middles [lsort -integer -unique $engine_middles]
+if {[llength $engine_middles] != 2} {
+  utl::error FLW 930 "The engines stand in [llength $engine_middles] rows; the grid expects 2."
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set m8_pitch [expr {round(([lindex $engine_middles 1] - [lindex $engine_middles 0]) / 6.0) / double($dbu)}]
+# pdngen puts the centre of a pair's VSS strap at the core's south edge plus the offset,
+# and VDD 1.6 um north of it: the VSS strap's centre goes 0.8 um south of the engine's
+# middle, the VDD strap's 0.8 um north of it.
+set core_south [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu)}]
+set m8_offset [expr {fmod([lindex $engine_middles 0] / double($dbu) - 0.8 - $core_south, $m8_pitch)}]
+utl::info FLW 931 [format "M8 pairs every %.3f um from %.3f um; engine middles at %.3f and %.3f um." \
+  $m8_pitch $m8_offset [expr {[lindex $engine_middles 0] / double($dbu)}] \
+  [expr {[lindex $engine_middles 1] / double($dbu)}]]
+add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 0.8 -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -29,7 +56,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Via stacks from the M8 straps land on the engines' M5 power pins. Each pair of M8 straps
 # closes the M6 tracks beneath it over the engines, where the result and configuration buses
 # run, so the pairs stand 21.6 um apart.
+# The top's M5 straps stop at this halo. With the rows' halo of 1.08 um they stopped short
+# of the last rail of each row next to an engine, so the cells of that row drew their ground
+# along M1 and M2 from the strips, and sign-off read 30.9 mV of drop on VSS at the clock tap
+# of engine 7 on the routed top of run rsp_top 08. At 0.27 um the straps reach every rail.
 define_pdn_grid -name engines -macro -cells rsp_engine -voltage_domains CORE \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
-    $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+  -halo {0.27 0.27 0.27 0.27}
 add_pdn_connect -grid engines -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
