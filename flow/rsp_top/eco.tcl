@@ -11,6 +11,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/eco_common.tcl
 set base $::env(RSP_TOP_BASE_RESULTS)
 set route_mode $::env(RSP_TOP_ECO_ROUTE)
 if {$route_mode ni {full incremental}} {
@@ -32,24 +33,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
 
-proc report_eco {label} {
-  set setup [worst_slack -scene slow -max]
-  set setup_tns [total_negative_slack -scene slow -max]
-  set hold [worst_slack -scene fast -min]
-  set hold_tns [total_negative_slack -scene fast -min]
-  set slew_misses [sta::max_slew_violation_count]
-  set slew_slack [sta::max_slew_check_slack]
-  utl::info FLW 950 [format "ECO %s: setup WNS at SS %.1f ps (TNS %.1f), hold WNS at FF %.1f ps (TNS %.1f), %d slew misses, worst slew slack %.1f ps." \
-    $label $setup $setup_tns $hold $hold_tns $slew_misses $slew_slack]
-}
 
 # Cells as routed, fill aside
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [eco_masters]
 
 source $flow_dir/fastroute.tcl
 if {$route_mode eq "incremental"} {
@@ -66,31 +54,8 @@ set leaf_span [expr {$::env(RSP_TOP_ECO_LEAF_SPAN) * $dbu}]
 set split_count 0
 set split_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set leaf [$driver getInst]
-  if {[$leaf isDoNotTouch] || [$leaf findITerm A] eq "NULL"} {
-    continue
-  }
-  set sinks {}
-  set registers_only 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-      set registers_only 0
-      break
-    }
-    lassign [$iterm getAvgXY] found x y
-    lappend sinks [list $iterm $x $y]
-  }
-  if {!$registers_only || [llength $sinks] < 4} {
+  set sinks [eco_leaf_sinks $net]
+  if {[llength $sinks] < 4} {
     continue
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
@@ -100,38 +65,8 @@ foreach net [$block getNets] {
   if {$width + $height <= $leaf_span} {
     continue
   }
-  # The far half along the longer side, from the leaf buffer
-  set axis [expr {$width >= $height ? 1 : 2}]
-  lassign [$leaf getLocation] leaf_x leaf_y
-  set leaf_coordinate [expr {$axis == 1 ? $leaf_x : $leaf_y}]
-  set ordered [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $ordered] / 2}]
-  set low [lrange $ordered 0 [expr {$half - 1}]]
-  set high [lrange $ordered $half end]
-  set low_centre [expr {[tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]] / [llength $low]}]
-  set high_centre [expr {[tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]] / [llength $high]}]
-  set far [expr {abs($high_centre - $leaf_coordinate) >= abs($low_centre - $leaf_coordinate) ? $high : $low}]
-  set master [$leaf getMaster]
-  set name "clk_leaf_split_$split_count"
-  set buffer [odb::dbInst_create $block $master ${name}_buffer]
-  set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / [llength $far]}]
-  set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / [llength $far]}]
-  $buffer setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  set new_net [odb::dbNet_create $block ${name}_net]
-  $new_net setSigType CLOCK
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $new_net setNonDefaultRule [$net getNonDefaultRule]
-  }
-  set parent [[$leaf findITerm A] getNet]
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $new_net
-  foreach sink $far {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $new_net
-  }
-  lappend split_nets $net $new_net $parent
+  set buffer [eco_split_leaf $net $sinks clk_leaf_split_$split_count]
+  lappend split_nets $net [[$buffer findITerm Y] getNet] [[$buffer findITerm A] getNet]
   utl::info FLW 956 [format "Split clock leaf %s (%d registers over %.1f um) with %s." [$net getName] \
     [llength $sinks] [expr {double($width + $height) / $dbu}] [$buffer getName]]
   incr split_count
@@ -161,24 +96,10 @@ repair_timing -hold -hold_margin 4 -setup_margin 10 -verbose
 report_eco "after repair"
 
 # Legal placement of new and resized cells only
-set changed {}
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
+set changed [eco_changed $masters]
 set removed [expr {[dict size $masters] + [llength $changed] - [llength [$block getInsts]]}]
 utl::info FLW 951 "ECO changed [llength $changed] cells and removed $removed."
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_place $changed
 
 if {$route_mode eq "full"} {
   # Every signal and clock wire is taken up.
@@ -259,70 +180,13 @@ if {$route_mode eq "full"} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 }
 
-# Detailed routing, with the flow's own antenna repair
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1]
-# A net that still stops the router with DRT-1231 loses its wire too, and the route
-# starts again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_arguments} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt == 8 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name term_name]} {
-    error $message
-  }
-  set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-  utl::info FLW 954 "ECO reroutes [$net getName] after DRT-1231 on $inst_name/$term_name."
-  odb::dbWire_destroy [$net getWire]
-}
-if {[repair_antennas]} {
-  detailed_route {*}$route_arguments
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 953 "The ECO left unrouted nets."
-}
-
-# Fill and supply connections. global_connect leaves the supply pins of do-not-touch cells
-# alone, and the clock pad buffers that post_cts.tcl adds after the H-tree's own
-# global_connect are do-not-touch, so their mark is lifted while the supplies are tied.
-filler_placement $::env(FILL_CELLS)
-set untouched {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend untouched $inst
-  }
-}
-global_connect
-foreach inst $untouched {
-  $inst setDoNotTouch 1
-}
-set open_supplies 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr open_supplies
-    }
-  }
-}
-if {$open_supplies > 0} {
-  utl::error FLW 955 "$open_supplies supply pins are on no net after global_connect."
-}
-check_placement
+eco_detailed_route
+eco_fill
 
 # The database is written ahead of extraction, which drops the router's patches.
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Timing once extracted
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_fill.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
-}
+eco_extract 6_1_fill
 report_eco "after routing"

@@ -78,13 +78,32 @@ RSP_TOP_ECO_LEAF_SPAN ?= 55
 # full: the ECO routes the whole top again; incremental: only the changed nets and the nets
 # near them (flow/rsp_top/eco.tcl)
 RSP_TOP_ECO_ROUTE ?= full
-.PHONY: rsp_top-eco
+# 1: the ECO's touch-up follows it (flow/rsp_top/eco_touchup.tcl)
+RSP_TOP_ECO_TOUCHUP ?= 1
+.PHONY: rsp_top-eco rsp_top-touchup
 rsp_top-eco: rsp_top-routing-view
 	$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_ECO_VARIANT) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/rsp_top/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  RSP_TOP_BASE_RESULTS=$(RSP_TOP_RESULTS) RSP_TOP_ECO_REACH=$(RSP_TOP_ECO_REACH) \
 	  RSP_TOP_ECO_LEAF_SPAN=$(RSP_TOP_ECO_LEAF_SPAN) RSP_TOP_ECO_ROUTE=$(RSP_TOP_ECO_ROUTE)
+	$(if $(filter 1,$(RSP_TOP_ECO_TOUCHUP)),$(MAKE) rsp_top-touchup RSP_TOP_VARIANT=$(RSP_TOP_VARIANT))
 	$(MAKE) rsp_top-handoff RSP_TOP_VARIANT=$(RSP_TOP_VARIANT)
+
+# Clock leaf nets with a slower clock edge at SS than this (ps) after the ECO's route are
+# split in the touch-up
+RSP_TOP_TOUCHUP_LEAF_SLEW ?= 70
+# Touch-up of the ECO's result, one corner to a session: SS, then FF with the routing. The
+# ECO's own result stays as 6_1_round1.
+rsp_top-touchup: rsp_top-routing-view
+	for suffix in odb sdc spef; do \
+	  cp $(RSP_TOP_ECO_RESULTS)/6_1_fill.$$suffix $(RSP_TOP_ECO_RESULTS)/6_1_round1.$$suffix || exit 1; \
+	done
+	$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_ECO_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/rsp_top/eco_touchup.tcl RUN_LOG_NAME_STEM=6_touchup_slow \
+	  CORNERS=slow RSP_TOP_TOUCHUP_STEP=slow RSP_TOP_TOUCHUP_LEAF_SLEW=$(RSP_TOP_TOUCHUP_LEAF_SLEW)
+	$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_ECO_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/rsp_top/eco_touchup.tcl RUN_LOG_NAME_STEM=6_touchup_fast \
+	  CORNERS=fast RSP_TOP_TOUCHUP_STEP=fast
 
 # The ECO'd top is read again against the engine's delivered abstract, then reported and
 # streamed to GDS
@@ -121,7 +140,8 @@ rsp_top-images-final: rsp_top-routing-view
 # the routed base or its script is newer than its GDS.
 .PHONY: rsp_top-build
 $(RSP_TOP_WORK)/results/asap7/rsp_top/eco/6_final.gds: $(RSP_TOP_WORK)/results/asap7/rsp_top/base/6_final.odb \
-  $(CURDIR)/flow/rsp_top/eco.tcl $(CURDIR)/flow/rsp_top/pdn.tcl
+  $(CURDIR)/flow/rsp_top/eco.tcl $(CURDIR)/flow/rsp_top/eco_common.tcl \
+  $(CURDIR)/flow/rsp_top/eco_touchup.tcl $(CURDIR)/flow/rsp_top/pdn.tcl
 	$(MAKE) rsp_top-eco RSP_TOP_VARIANT=base
 
 rsp_top-build: rsp_top-routing-view

@@ -301,8 +301,17 @@ if {[info exists ::env(RSP_CLOCK_TRIAL)]} {
   return
 }
 
-# Setup and hold repair on the built tree, then legal placement
-repair_timing_helper
+# Setup and hold repair on the built tree, then legal placement. The ECO repairs hold again
+# on the routed top's extracted parasitics, so a hold repair that reaches the resizer's
+# buffer limit here (RSZ-0060) ends the repair, not the stage: on the placed top of run
+# rsp_top 09 it stopped so after 8,530 hold buffers, at -46.6 ps on an engine's result
+# register in the arbiter, with 9,820 endpoints under 0 at the start.
+if {[catch {repair_timing_helper} message]} {
+  if {![string match "*RSZ-0060*" $message]} {
+    error $message
+  }
+  utl::warn FLW 940 "Hold repair at the tree stage reached the buffer limit: $message"
+}
 detailed_placement
 check_placement -verbose
 htree_report "After timing repair"
