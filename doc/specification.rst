@@ -537,6 +537,14 @@ M8 and M9 carry power over the whole top and reach the engines' M5 straps throug
 stacks. The static IR limit of 3% per rail is shared as 2.0% for the top (from the bumps to
 the engine pins) and 1.0% inside the engine, with 2.5 mW for each SRAM macro.
 
+On the top, M9 straps of 1.6 um stand every 21.6 um and carry the block's supply pins. M8
+pairs (two 0.8 um straps, 0.8 um apart) run across at a pitch of one sixth of the distance
+between the middles of the two engine rows (20.464 um), so that one pair crosses the middle
+of every engine, where the top's drop analysis draws each engine's current from its M5
+pins. The top's own M5 straps (0.12 um every 5.4 um) stop 0.27 um short of the engines and
+so reach every rail of the rows beside them. M6 and M7 carry no power straps, only the via
+stacks from M5 to M8.
+
 Scan
 ----
 

@@ -191,7 +191,7 @@ is the global router's, and area is the standard-cell area without macros.
        slack, clocks, electrical)
      - -282.9 (sign-off)
      - -9,213 (sign-off)
-     - -65.2 at SS (sign-off; FF met)
+     - -65.2 at SS, -49.0 at FF (sign-off)
      - 0 after 32 of 40 iterations
      - 0 (sign-off drc)
      - 7,145.0 (sign-off)

@@ -95,8 +95,10 @@ The whole reroute took 1,330,953 um of wire at global routing, against 1,276,855
 base, and left slews that the repair had mended. The flow's final report of the hand-off database reads setup
 -17.1 ps at SS and hold -40.8 ps at FF, and slews up to 869 ps (limit 320) on buffers that
 the ECO's slew repair had placed (``place19916`` and others); the ECO's own line after
-routing reads setup -282.9 ps. Sign-off, below, agrees with the ECO's line (-282.9 ps); why the
-final report reads -17.1 ps was not found. The ECO took 78 minutes, 31 of them in
+routing reads setup -282.9 ps. Sign-off, below, agrees with the ECO's line (-282.9 ps). (Found during run rsp_top 09: the
+hand-off database is read from DEF and keeps no hierarchy, so the final report's read_spef
+finds none of the nets inside the units, warning ``STA-1650`` for each, and times them with
+no wire at all.) The ECO took 78 minutes, 31 of them in
 global routing and about 35 in detailed routing.
 
 Hold from ``axi_clk`` into ``core_clk`` is left to sign-off, which reads it one corner at
@@ -133,6 +135,10 @@ of which drc took 31. The tool's own lines for what failed::
            fail setup/func/SS: -0.28292 ns (at least 0), u_out_arbiter/g_engine[1].ack_pending[1]$_SDFFE_PN0P_/QN to u_out_arbiter/ack_register[36]$_DFF_P_/D; 146 of 20052 endpoints miss, by 9.213 ns in all
            fail hold/func/SS: -0.065225 ns (at least 0), u_axil_regs.result[2]$_SDFFE_PN0P_/QN to u_cfg_bridge.command_result[5]$_DFF_P_/SI; 134 of 20050 endpoints miss, by 4.932 ns in all
            fail hold/func/TT: -0.054946 ns (at least 0), u_axil_regs.s_axi_bvalid$_SDFFE_PN0P_/QN to u_cfg_bridge.done$_SDFFE_PN0P_/SI; 163 of 20050 endpoints miss, by 4.307 ns in all
+           (the command prints three failed items of each check; report.json lists all,
+           among them hold/func/FF: -0.049025 ns, u_axil_regs.s_axi_bvalid$_SDFFE_PN0P_/QN
+           to u_cfg_bridge.done$_SDFFE_PN0P_/SI, 351 of 20050 endpoints, and the same hold
+           misses in shift mode at every corner)
    FAIL  clocks       11 of 13 items passed, 341 s
            fail slew/func/TT: 91.273 ps (at most 60), u_out_arbiter/g_engine[3].beat_data[198]$_DFF_P_/CLK; 9 of 9350 pins over
    FAIL  ir           0 of 2 items passed, 710 s
@@ -142,7 +148,8 @@ of which drc took 31. The tool's own lines for what failed::
    SIGNOFF FAIL rsp_top (not signed off): 25 passed; failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 Against the trial route's sign-off (run rsp_top 06), grid, macros, drc, structure and the
-record now pass, and hold at FF passes at the top's level. The run's 21 figures were
+record now pass. Hold fails at every corner, FF included (an earlier version of this record
+said that FF passed; it read only the three items that the command prints). The run's 21 figures were
 written to runs/signoff.csv.
 
 .. list-table::
@@ -156,7 +163,7 @@ written to runs/signoff.csv.
      - -282.9 ps, 146 endpoints
    * - hold at SS / FF
      - -62.0 / -89.7 ps
-     - -65.2 ps / met
+     - -65.2 / -49.0 ps
    * - slew misses at SS
      - 2,714
      - 1,100
@@ -181,9 +188,11 @@ The project's scripts after it (``python3 scripts/signoff/run_all.py --skip-comm
    scan_chains              PASS     scan_chains: PASS engine 8 chains of 520 to 520 flops, top 80 chains of 520 to 585 flops (limit 800)
    engine_utilization       PASS     engine_utilization: PASS 54.23% at synthesis, 60.07% routed (start 54 +- 1.5%)
 
-Flat hold at FF (-49.0 ps) is on the engines' ``res_data`` into the arbiter's beat
-registers, with about -172 ps of clock skew. The top's own sign-off reads those paths
-through the engine's view and passes them. ``make scan-shift`` passed on both ECO'd
+Flat hold at FF (-49.0 ps) is on the same path as the top's own sign-off, from the register
+block on axi_clk into the configuration bridge. The worst boundary hold is -33.1 ps at FF,
+on the engines' ``res_data`` into the arbiter's beat registers, with about -172 ps of clock
+skew (build/signoff/flat/func_FF/boundary_hold.rpt). (An earlier version of this record put
+the -49.0 ps on those boundary paths.) ``make scan-shift`` passed on both ECO'd
 databases (80 chains at the top) and ``make xcheck`` on the synthesized netlists.
 
 Diagnosis and next steps

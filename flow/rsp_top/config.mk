@@ -65,9 +65,11 @@ export POST_PDN_TCL = $(RSP_TOP_FLOW)/engine_blockage.tcl
 export MIN_ROUTING_LAYER = M2
 # The global router gives clock nets that drive no register (the H-tree, its legs and the
 # upper levels of the tree builder's trees) this lowest layer, and M7 as their highest. The
-# specification puts the H-tree on M6 and M7; with M4 as the lowest, 72% of the H-tree's
-# wire went on M4 in run rsp_top 08.
-export MIN_CLK_ROUTING_LAYER = M6
+# specification puts the H-tree on M6 and M7, but with M6 as the lowest the global route of
+# run rsp_top 09 ended its 40 passes with 11 overflows on M6 (GRT-0116), so it stays at M4,
+# which leaves most of the H-tree on M4 (72% in run rsp_top 08). The router has no layer
+# range for single nets.
+export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # Placement

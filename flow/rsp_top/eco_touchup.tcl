@@ -84,6 +84,7 @@ proc take_up_changed {changed pins} {
       dict set nets $name $net
     }
   }
+  set ::touchup_taken_names [dict keys $nets]
   set taken 0
   dict for {name net} $nets {
     set wire [$net getWire]
@@ -95,27 +96,6 @@ proc take_up_changed {changed pins} {
   return $taken
 }
 
-source $flow_dir/fastroute.tcl
-if {$step eq "fast"} {
-  # The incremental route starts ahead of the parasitics, which it resets.
-  global_route -start_incremental
-  # The nets that the slow step took up are marked for the global router: a pin is
-  # disconnected and connected again.
-  set marked 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} {
-      continue
-    }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} {
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $net
-    incr marked
-  }
-  utl::info FLW 972 "Touch-up: $marked nets from the slow step to route."
-}
 
 # Parasitics: extracted for the nets as routed, estimated for the rest
 set_wire_rc -clock -resistance $::env(RSP_CLOCK_WIRE_RES) -capacitance $::env(RSP_CLOCK_WIRE_CAP)
@@ -176,12 +156,132 @@ utl::info FLW 973 "Touch-up $step changed [llength $changed] cells and removed [
 eco_place $changed
 utl::info FLW 974 "Touch-up $step takes up the wires of [take_up_changed $changed $pins] nets."
 
+# The nets whose wires were taken up are listed for the fast step, which gives them guides.
+set changed_nets $::touchup_taken_names
+if {$step eq "fast"} {
+  set listing [open $results/6_1_touchup_nets.txt]
+  set changed_nets [lsort -unique [concat $changed_nets [split [string trim [read $listing]] "\n"]]]
+  close $listing
+}
 if {$step eq "slow"} {
+  set listing [open $results/6_1_touchup_nets.txt w]
+  puts $listing [join $changed_nets "\n"]
+  close $listing
   write_db $results/6_1_touchup.odb
   exit
 }
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_touchup.rpt
+# Guides for the changed nets. The incremental global route of the changed nets sees the
+# congestion of the whole routed top, and on the touch-up's trial on the base of run
+# rsp_top 08 it was still removing overflow after 17 minutes, with and without the flow's
+# layer derating. So each changed net gets guides over the box of its pins, 2 um wider on
+# every side, on every routing layer and between each pair of neighbouring layers, and the
+# detailed router finds its way inside them. A changed net whose pins all still lie in its
+# old guides keeps them, as do the other nets, from the route that the touch-up started from.
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set layers {}
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+  lappend layers [$tech findLayer $name]
+}
+# A net keeps its old guides when every one of its pins still lies in one of them.
+proc pins_in_guides {net} {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    lappend boxes [$guide getBox]
+  }
+  if {[llength $boxes] == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set inside 0
+    foreach box $boxes {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+  }
+  return 1
+}
+set guided 0
+set kept 0
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  if {[pins_in_guides $net]} {
+    incr kept
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set rect [odb::Rect]
+  $rect init [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $margin)}] \
+    [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $margin)}] \
+    [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $margin)}] \
+    [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $margin)}]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  for {set i 0} {$i < [llength $layers]} {incr i} {
+    set layer [lindex $layers $i]
+    set guide [odb::dbGuide_create $net $layer $layer $rect 0]
+    if {$i == 0} {
+      $guide setIsConnectedToTerm 1
+    }
+    if {$i + 1 < [llength $layers]} {
+      odb::dbGuide_create $net $layer [lindex $layers [expr {$i + 1}]] $rect 0
+    }
+  }
+  incr guided
+}
+utl::info FLW 972 "Touch-up gives $guided changed nets guides over their pins; $kept keep theirs."
+
+# A net without guides would be left unrouted by the detailed router, after its whole run.
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] >= 2 && [llength [$net getGuides]] == 0} {
+    if {$unguided < 10} {
+      utl::warn FLW 978 "Net [$net getName] has no guides."
+    }
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  utl::error FLW 979 "$unguided nets have no guides for the detailed router."
+}
+# With the old wires of the nets around the changes left in place, the detailed router
+# stopped on pins without access points (DRT-1231) in its third pass on the touch-up's trial
+# on the base of run rsp_top 08, and each stop starts the route again. So every wire is
+# taken up, and the router routes the whole top along the guides, the unchanged nets' as
+# the ECO's route left them.
+set taken 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr taken
+  }
+}
+utl::info FLW 977 "Touch-up takes up the wires of all $taken routed nets and routes them again along their guides."
 eco_detailed_route
 eco_fill
 # The database is written ahead of extraction, which drops the router's patches. Its

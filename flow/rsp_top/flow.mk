@@ -78,20 +78,32 @@ RSP_TOP_ECO_LEAF_SPAN ?= 55
 # full: the ECO routes the whole top again; incremental: only the changed nets and the nets
 # near them (flow/rsp_top/eco.tcl)
 RSP_TOP_ECO_ROUTE ?= full
-# 1: the ECO's touch-up follows it (flow/rsp_top/eco_touchup.tcl)
-RSP_TOP_ECO_TOUCHUP ?= 1
+# 1: the ECO's touch-up follows it (flow/rsp_top/eco_touchup.tcl). Off by default: its
+# trials on the base of run rsp_top 08 have not yet routed to the end in the time a top run
+# has (runs/rsp_top_09_touchup_trials.rst).
+RSP_TOP_ECO_TOUCHUP ?= 0
+# 1: the ECO (eco.tcl) repairs on the base's parasitics and routes the top again before the
+# touch-up; 0: the touch-up alone repairs the routed base and routes it along its guides
+RSP_TOP_ECO_ROUND1 ?= 1
 .PHONY: rsp_top-eco rsp_top-touchup
 rsp_top-eco: rsp_top-routing-view
+ifeq ($(RSP_TOP_ECO_ROUND1),1)
 	$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_ECO_VARIANT) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/rsp_top/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  RSP_TOP_BASE_RESULTS=$(RSP_TOP_RESULTS) RSP_TOP_ECO_REACH=$(RSP_TOP_ECO_REACH) \
 	  RSP_TOP_ECO_LEAF_SPAN=$(RSP_TOP_ECO_LEAF_SPAN) RSP_TOP_ECO_ROUTE=$(RSP_TOP_ECO_ROUTE)
+else
+	mkdir -p $(RSP_TOP_ECO_RESULTS)
+	for suffix in odb sdc spef; do \
+	  cp $(RSP_TOP_RESULTS)/6_final.$$suffix $(RSP_TOP_ECO_RESULTS)/6_1_fill.$$suffix || exit 1; \
+	done
+endif
 	$(if $(filter 1,$(RSP_TOP_ECO_TOUCHUP)),$(MAKE) rsp_top-touchup RSP_TOP_VARIANT=$(RSP_TOP_VARIANT))
 	$(MAKE) rsp_top-handoff RSP_TOP_VARIANT=$(RSP_TOP_VARIANT)
 
 # Clock leaf nets with a slower clock edge at SS than this (ps) after the ECO's route are
 # split in the touch-up
-RSP_TOP_TOUCHUP_LEAF_SLEW ?= 70
+RSP_TOP_TOUCHUP_LEAF_SLEW ?= 65
 # Touch-up of the ECO's result, one corner to a session: SS, then FF with the routing. The
 # ECO's own result stays as 6_1_round1.
 rsp_top-touchup: rsp_top-routing-view
