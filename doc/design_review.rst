@@ -69,7 +69,9 @@ Plan review
      - Clock trial on the placed top, run rsp_top 02 (tap spread 7.1 ps at SS and 3.4 ps at
        FF). On the ECO'd top of run rsp_top 08 the flat clock scripts read a tap spread of
        9.7 ps at SS and 12.0 ps at FF, within the 15 ps, but insertion of 867 ps at SS and
-       267 ps of skew on boundary paths, so this stays open
+       267 ps of skew on boundary paths; on run rsp_top 09, with the later tree changes, a
+       tap spread of 32.8 ps at SS, insertion of 857 ps and 277 ps of boundary skew at FF,
+       so this stays open
    * - The kit's SRAM model ORs a write into the old word, so the project's own simulations
        go wrong after any rewrite.
      - medium
@@ -118,7 +120,9 @@ Second review
        its own input budget against ``core_clk``.
      - Sign-off ``sdc``, ``clocks`` and ``slack`` checks on the top (on the ECO'd top of
        run rsp_top 08, ``sdc`` passes, ``clocks`` fails on nine leaf clock pins at TT and
-       ``slack`` on the rerouted result paths and the register block's scan paths)
+       ``slack`` on the rerouted result paths and the register block's scan paths; on run
+       rsp_top 09, whose sign-off left ``sdc`` out, ``clocks`` fails on 59 pins and
+       ``slack`` on the same paths and the engines' result paths)
    * - A state read in a free SRAM cycle shortly after a segment issue misses that
        segment's result, and a setup there is overwritten by the segment's later write.
      - high

@@ -207,3 +207,26 @@ is the global router's, and area is the standard-cell area without macros.
      - -
      - -
      - :doc:`rsp_top_08_tree_trials`
+   * - rsp_top 09
+     - top
+     - d32fc52 to db1f52d (in the record)
+     - whole flow, closing ECO with a whole reroute, hand-off, GDS; sign-off of ir, slack,
+       clocks, electrical, grid, macros and (alone) drc only
+     - -528.9 (sign-off)
+     - -25,590 (sign-off)
+     - -35.1 at SS, -77.3 at FF (sign-off)
+     - 0 after 40 of 40 iterations (base); 0 after 40 of 40 (ECO)
+     - pass (sign-off drc alone, 300 sampled windows)
+     - not measured
+     - :doc:`rsp_top_09_route_and_signoff`
+   * - rsp_top 09 touch-up trials
+     - top
+     - 7c0adaa to db1f52d, on databases of run rsp_top 08
+     - touch-up repair and four ways of routing its changes; none routed to the end
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`rsp_top_09_touchup_trials`

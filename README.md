@@ -18,42 +18,48 @@ only buffers in the channels. runs/images/rsp_engine_route.png shows the routed 
 **The design is not signed off.** The engine partition gives `SIGNOFF PASS` after its
 closing ECO (run rsp_engine 07, and again in run rsp_engine 08, a rebuild from a clean
 checkout on a new machine with the same figures). The top has been built through the whole
-flow, its closing ECO, hand-off database and GDS, and the whole sign-off command ran on it in
-both modes (run rsp_top 08, commit 5b2baae): 25 checks pass, drc, lvs, grid and
-macros among them, and ir, slack, clocks and electrical fail. The
-setup and slew misses appeared in the ECO's whole reroute after its repair had met them,
-with slews of up to 936 ps on the east strip's result paths, and the hold misses lie on the
-register block's scan paths into the configuration bridge, which the two-corner ECO does not
-repair (runs/rsp_top_08_route_and_signoff.rst).
-Flat across both levels, insertion (867 ps) and the skew of the boundary paths (267 ps)
-miss; tap spread (9.7 ps) and the skew among registers (93 ps) hold. The RTL is frozen
+flow, its closing ECO, hand-off database and GDS twice. Run rsp_top 08 (commit 5b2baae) is
+the last top on which the whole sign-off command ran, in both modes: 25 checks pass, drc,
+lvs, grid and macros among them, and ir, slack, clocks and electrical fail
+(runs/rsp_top_08_route_and_signoff.rst). Run rsp_top 09 (commits d32fc52 to db1f52d) changed
+the top's power grid for that run's drop and routed the tree changes of the tree-stage
+trials. Only part of the sign-off command ran on it: grid, macros, ir and drc pass (static drop
+1.37% on VDD and 1.51% on VSS, against 3.58% and 4.41% in run rsp_top 08), and slack, clocks
+and electrical fail, worse than in run rsp_top 08 (setup -528.9 ps, hold -77.3 ps at FF, 1,226
+slew misses) (runs/rsp_top_09_route_and_signoff.rst). Flat across both levels, on
+run rsp_top 09, insertion (857 ps), the skew among registers (174 ps) and of the boundary
+paths (277 ps) and the tap spread (32.8 ps, which passed in run rsp_top 08) miss. The RTL is frozen
 (doc/specification.rst, RTL freeze).
 
-The flow at the head of main has tree changes that came after run rsp_top 08 and have been
-taken only through the tree stage (runs/rsp_top_08_tree_trials.rst): estimated insertion
-at SS falls from 829.5 to 756.6 ps there. The next top run routes them.
+The closing ECO repairs on the routed base's parasitics and then routes the whole top
+again, and in both runs that reroute undid its repair (run rsp_top 09: setup +14.2 ps after
+repair, -528.9 ps after the reroute). A touch-up that repairs on
+the reroute's own parasitics, one corner to a session, is in the flow but off by default:
+its trials have not yet routed what it changes to the end in the time a top run has
+(runs/rsp_top_09_touchup_trials.rst).
 
-![Routed top after its closing ECO, run rsp_top 08](runs/images/rsp_top_08_eco_route.png)
+![Routed top after its closing ECO, run rsp_top 09](runs/images/rsp_top_09_eco_route.png)
 
 ## Targets and results
 
 Figures come from the runs named, on the commits given in runs/index.rst. The top's
-figures are of the ECO'd top of run rsp_top 08 (commit 5b2baae), read by the sign-off
-command and by the project's scripts after it (`python3 scripts/signoff/run_all.py`); the
+figures are of the ECO'd top of run rsp_top 09 (commit db1f52d), read by part of the
+sign-off command and by the project's scripts after it (`python3 scripts/signoff/run_all.py
+--skip-command`), with run rsp_top 08's (commit 5b2baae, whole sign-off) beside them; the
 testbench figures come from commit f3cd542 and the top's sign-off bench (CI runs them on
 every landing). "Engine" figures are of the partition alone.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
-| 800 MHz, setup met flat at SS | engine alone +8.0 ps; flat across the top -282.9 ps (missed, 146 endpoints) | sign-off, runs rsp_engine 08 and rsp_top 08; scripts/signoff/flat_timing.py |
-| hold met flat at FF | engine alone +8.9 ps; flat across the top -49.0 ps at FF and -65.2 ps at SS (missed) | as above |
-| insertion at most 600 ps (700 behind the divider) | flat: core_clk 867.3 ps, axi_clk 741.7 ps at SS (missed; the tree stage estimated 808 ps for the top's registers) | run rsp_top 08, scripts/signoff/clock_insertion.py |
-| skew at most 100 ps across the hierarchy | engine alone 59 ps; flat core_clk spread 69 ps at SS and 93 ps at FF, boundary paths 267 ps (SS) and 173 ps (FF) (missed) | run rsp_engine 07; run rsp_top 08, scripts/signoff/clock_skew.py |
-| tap arrivals within 15 ps | extracted 9.7 ps (SS), 12.0 ps (FF) | run rsp_top 08, scripts/signoff/tap_spread.py |
-| hold buffers under 10% of cell area | engine 9.20% (4,599 buffers); top 15.37% (15,063 buffers, missed) | runs rsp_engine 08 and rsp_top 08 |
-| SLVT at most 35% of cells | engine 17.8%; top 0% | run rsp_top 08, scripts/signoff/slvt_share.py |
-| static IR drop at most 3% (engine share 1.0%) | engine 0.11%; top 3.58% on VDD and 4.41% on VSS against its share of 2% (missed) | sign-off ir, runs rsp_engine 08 and rsp_top 08 |
-| no scan chain over 800 flops | engine 8 chains of 520; top 80 chains of 520 to 585, 16 of them the top's own | scripts/signoff/scan_chains.py on run rsp_top 08 |
+| 800 MHz, setup met flat at SS | engine alone +8.0 ps; flat across the top -528.9 ps in run rsp_top 09 (missed; run rsp_top 08: -282.9 ps) | sign-off, runs rsp_engine 08 and rsp_top 09; scripts/signoff/flat_timing.py |
+| hold met flat at FF | engine alone +8.9 ps; flat across the top -83.9 ps in run rsp_top 09 (missed; run rsp_top 08: -65.2 ps) | as above |
+| insertion at most 600 ps (700 behind the divider) | flat: core_clk 857 ps, axi_clk 730 ps at SS in run rsp_top 09 (missed; its tree stage estimated 756.6 ps; run rsp_top 08: 867 and 742 ps) | run rsp_top 09, scripts/signoff/clock_insertion.py |
+| skew at most 100 ps across the hierarchy | engine alone 59 ps; flat core_clk spread 159 ps at SS and 174 ps at FF, boundary paths 268 ps (SS) and 277 ps (FF) in run rsp_top 09 (missed; run rsp_top 08: 69, 93, 267 and 173 ps) | run rsp_engine 07; run rsp_top 09, scripts/signoff/clock_skew.py |
+| tap arrivals within 15 ps | extracted 32.8 ps (SS), 28.7 ps (FF) in run rsp_top 09 (missed; run rsp_top 08 passed with 9.7 and 12.0 ps) | run rsp_top 09, scripts/signoff/tap_spread.py |
+| hold buffers under 10% of cell area | engine 9.20% (4,599 buffers); top 16.61% in run rsp_top 09 (missed; run rsp_top 08: 15.37%) | runs rsp_engine 08 and rsp_top 09 |
+| SLVT at most 35% of cells | engine 17.8%; top 0% | run rsp_top 09, scripts/signoff/slvt_share.py |
+| static IR drop at most 3% (engine share 1.0%) | engine 0.11%; top 1.37% on VDD and 1.51% on VSS against its share of 2% (run rsp_top 08: 3.58% and 4.41%) | sign-off ir, runs rsp_engine 08 and rsp_top 09 |
+| no scan chain over 800 flops | engine 8 chains of 520; top 80 chains of 520 to 585, 16 of them the top's own | scripts/signoff/scan_chains.py on run rsp_top 09 |
 | 800 M segments/s | 800 (all eight engines); trains of eight 800; random indices 652 | top testbench, workload and trains runs |
 | segment-in to ACK-out at most 20 cycles | 18 | top testbench, workload run |
 | engine utilization 54% at start | 54.2% at synthesis | run rsp_engine 01 |
@@ -67,9 +73,9 @@ every landing). "Engine" figures are of the partition alone.
 | RTL of both levels, `RANGE_SLOTS` = 5 | frozen from commit ca3bd7d (engine 127.224 x 104.76 um, top 598.914 x 249.75 um) |
 | engine and top testbenches, mutants | pass in CI; two engine survivors listed in doc/verification.rst |
 | engine flow | routed to GDS, closing ECO (`make rsp_engine-eco`), whole sign-off `SIGNOFF PASS` (run rsp_engine 07, rebuilt with the same figures and verdict in run rsp_engine 08); views rewritten from the ECO'd database |
-| top flow | whole flow to the closing ECO (149 clock leaf splits, slew, setup and hold repair on extracted parasitics, then a whole reroute), hand-off database and GDS; whole sign-off FAIL on ir, slack, clocks and electrical (run rsp_top 08). The tree changes after that run are taken through the tree stage only |
+| top flow | whole flow to the closing ECO (clock leaf splits, slew, setup and hold repair on extracted parasitics, then a whole reroute), hand-off database and GDS; whole sign-off FAIL on ir, slack, clocks and electrical (run rsp_top 08). Run rsp_top 09 with the new grid and the tree changes: grid, macros and ir pass, slack, clocks and electrical fail; drc, run on its own afterwards, passes (300 sampled windows); lvs and the rest of the command were not run on it |
 | four-state reset simulation, scan shift simulation | pass (`make xcheck` on the synthesized netlists, `make scan-shift` on the ECO'd databases of runs rsp_engine 08 and rsp_top 08) |
-| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | written (`make signoff`, scripts/signoff/), each seen to fail on a bad input; run on run rsp_top 08 (tap spread, SLVT, chains and utilization pass; flat timing, insertion, boundary skew and hold-buffer area miss, listed in signoff/pending) |
+| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | written (`make signoff`, scripts/signoff/), each seen to fail on a bad input; run on run rsp_top 09 (SLVT, chains and utilization pass; flat timing, insertion, skew, tap spread and hold-buffer area miss, listed in signoff/pending; on run rsp_top 08 tap spread had passed) |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
 | RTL freeze | declared |
 
