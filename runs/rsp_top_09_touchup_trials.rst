@@ -76,8 +76,6 @@ Routing what changed
        route reached 30% after about 19 minutes with 156,728 violations, against about 3
        minutes and 8,958 with the global router's guides. Stopped.
 
-What is left to try: guides for the changed nets from the global router, made in one
-session after both repairs (the slow step's changes are then placed but not routed, and
-the fast step starts the incremental route before reading them), with a bound on that
-route's time; or the ECO's own whole reroute with a second repair and a second whole
-reroute, whose cost is about 70 minutes a round.
+Not tried yet: guides for the changed nets from a global route bounded in time, or a second
+repair on the reroute's parasitics followed by a second whole reroute (about 70 minutes a
+round on this top, with the risk that it undoes the repair again).

@@ -78,6 +78,7 @@ every landing). "Engine" figures are of the partition alone.
 | flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | written (`make signoff`, scripts/signoff/), each seen to fail on a bad input; run on run rsp_top 09 (SLVT, chains and utilization pass; flat timing, insertion, skew, tap spread and hold-buffer area miss, listed in signoff/pending; on run rsp_top 08 tap spread had passed) |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
 | RTL freeze | declared |
+| issue 3, first full pass | its done line is met (both levels to GDS, whole sign-off at both levels, flat timing and every script run, coverage in CI, RTL freeze, misses listed in signoff/pending); closed with this landing. Still open as misses: setup, hold, slew and leaf clock slew at the top, insertion, skew, tap spread and hold-buffer area |
 
 The top is 598.9 x 249.8 um (2.4:1), wider than the planned 2:1, because six SRAMs set
 the engine's width, and its central channel (18 um) and east strip (40 um) were widened after
