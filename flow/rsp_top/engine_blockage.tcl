@@ -2,10 +2,20 @@
 # The top reads the engine's routing view (scripts/engine_routing_view.py), whose M5
 # obstruction covers only a band along the engine's north edge, where its M5 pins are, so
 # that the global router does not halve M6 over the engines. This blockage closes the rest
-# of M5 there, after the power grid has dropped its via stacks onto the engines' supply
-# straps. The router does not halve M6 over a routing blockage.
+# of M5 there to the top's wires and to its grid's M5 straps; the grid still drops its via
+# stacks onto the engines' supply straps. The router does not halve M6 over a routing
+# blockage. The grid script sources this file, also when an ECO makes the grid again, so
+# blockages that already stand are kept as they are.
 set block [ord::get_db_block]
 set m5 [[ord::get_db_tech] findLayer M5]
+set standing [lmap obstruction [$block getObstructions] {
+  expr {[[$obstruction getBBox] getTechLayer] eq $m5 ? $obstruction : [continue]}}]
+if {[llength $standing] == 8} {
+  return
+}
+if {[llength $standing] != 0} {
+  utl::error FLW 935 "[llength $standing] M5 blockages stand in the top, not 0 or 8"
+}
 set count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

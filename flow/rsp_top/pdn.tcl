@@ -4,6 +4,12 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M5 over the engines is closed first. The routing view obstructs only the engines' north
+# bands, and with the blockage made after the grid (run rsp_top 10) the top's M5 straps ran
+# into every engine over its own M5 signal wires, which sign-off's drc saw as 417 spacing
+# and bend markers, and which were shorts where they overlapped.
+source [file join [file dirname [info script]] engine_blockage.tcl]
+
 # Standard cells
 # The M5 straps stop at the engines, whose own M5 straps take their place there. The top
 # grid goes from M5 straight to M8 so that M6 and M7 stay free for signals.
