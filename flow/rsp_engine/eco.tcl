@@ -37,7 +37,6 @@ foreach inst [$block getInsts] {
 }
 
 source $::env(ENGINE_FLOW)/pre_route.tcl
-global_route -start_incremental
 
 # Slew repair. Extraction read the far pins of one long net 14 ps over the limit
 # while its estimate had passed, so nets within 10% of the limit are split too.
@@ -69,19 +68,31 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Signal wires are all taken up and routed again along their guides. The router
-# computes pin access again on the changed placement, and an old wire that no
-# longer meets an access point stops it with DRT-1231, even far from any change.
+# Every wire, clock nets included, is taken up and the engine is routed again, global and
+# detailed, as in the flow's own stages. The router computes pin access again on the
+# changed placement, and an old wire that no longer meets an access point stops it with
+# DRT-1231, even far from any change. An incremental global route of the rerouted nets
+# (the earlier form of this ECO) had not ended after 99 minutes on run rsp_engine 09's
+# first base with 1,165 hold buffers at the SRAM inputs, where the flow's whole global
+# route of the engine takes about three minutes.
 set rerouted 0
 foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
-  if {[$net getSigType] eq "SIGNAL" && $wire ne "NULL"} {
+  if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr rerouted
   }
 }
-utl::info FLW 972 "ECO reroutes $rerouted signal nets."
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+utl::info FLW 972 "ECO takes up the wires of $rerouted nets and routes the engine again."
+set grt_arguments {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
+if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && $::env(GLOBAL_ROUTE_ARGS) ne ""} {
+  set grt_arguments $::env(GLOBAL_ROUTE_ARGS)
+}
+pin_access
+global_route {*}$grt_arguments -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Detailed routing, with the flow's own antenna repair
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
