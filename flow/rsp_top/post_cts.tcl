@@ -327,6 +327,9 @@ global_connect
 foreach inst $held {
   $inst setDoNotTouch 1
 }
+# New supply connections leave the estimator's parasitics marked invalid, and the repair
+# below then stops with EST-0104, as it did on run rsp_top 11's first tree stage.
+clock_parasitics
 htree_report "After padding"
 stage_report "After padding"
 
