@@ -29,7 +29,7 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 # Engine abstract
 RSP_ENGINE_ABSTRACT ?= $(RSP_PROJECT)/build/rsp_engine/abstract
 # The flow reads the engine's routing view (make rsp_top-routing-view), the abstract with its
-# M5 obstruction cut to edge bands; engine_blockage.tcl closes the rest of M5 after the grid.
+# M5 obstruction cut to a north band; engine_blockage.tcl closes the rest of M5 ahead of the grid.
 RSP_ENGINE_ROUTING_VIEW ?= $(RSP_PROJECT)/build/rsp_top/engine_view/rsp_engine.lef
 export ADDITIONAL_LEFS = $(RSP_ENGINE_ROUTING_VIEW)
 export ADDITIONAL_LIBS = $(RSP_ENGINE_ABSTRACT)/rsp_engine_SS.lib
@@ -63,7 +63,6 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(RSP_TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(RSP_TOP_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(RSP_TOP_FLOW)/engine_blockage.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -118,12 +117,12 @@ export RSP_CTS_CLUSTER_DIAMETER = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RSP_TOP_FLOW)/post_cts.tcl
 # The engine's registers sit this far behind its clock pin at SS and at FF (mean of the
-# engine's register arrivals at its tree stage, run rsp_engine 09), and the top's registers
-# are padded to match at both corners. Its latest register sits at the Liberty view's
-# max_clock_tree_path.
-export RSP_ENGINE_TREE_LATENCY = 268
-export RSP_ENGINE_TREE_LATENCY_FAST = 166
-export RSP_ENGINE_TREE_LATEST = 320
+# engine's 4,160 register arrivals on its routed base, run rsp_engine 09, each corner in a
+# session of its own), and the top's registers are padded to match at both corners. Its
+# latest sinks, the SRAMs, sit at the Liberty view's max_clock_tree_path (300.7 ps).
+export RSP_ENGINE_TREE_LATENCY = 257
+export RSP_ENGINE_TREE_LATENCY_FAST = 161
+export RSP_ENGINE_TREE_LATEST = 301
 export RSP_PAD_BUFFER = BUFx4_ASAP7_75t_L
 # Delay of one pad buffer at SS, ps
 export RSP_PAD_DELAY = 24

@@ -209,3 +209,30 @@ proc eco_split_leaf {net sinks name} {
   }
   return $buffer
 }
+
+# The flow's constraints for a session with one corner loaded: the tree stage's two hold
+# exceptions on axi_clk (post_cts.tcl), which only the two-corner sessions need, are left
+# out, so that hold into and out of axi_clk is timed as sign-off times it. write_sdc breaks
+# long commands over lines, which are joined first. The constraints read are written to
+# out_sdc.
+proc eco_read_sdc_one_corner {source_sdc out_sdc} {
+  set source [open $source_sdc]
+  set lines [split [string map [list "\\\n" ""] [read $source]] "\n"]
+  close $source
+  set kept {}
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^set_false_path -hold\s+-(from|to) \[get_clocks \{?axi_clk\}?\]$} $line]} {
+      incr dropped
+    } else {
+      lappend kept $line
+    }
+  }
+  if {$dropped != 2} {
+    utl::error FLW 971 "$source_sdc holds $dropped of the two hold exceptions on axi_clk."
+  }
+  set constraints [open $out_sdc w]
+  puts $constraints [join $kept "\n"]
+  close $constraints
+  read_sdc $out_sdc
+}

@@ -29,26 +29,7 @@ read_db $results/[expr {$step eq "slow" ? "6_1_round1" : "6_1_touchup"}].odb
 set block [ord::get_db_block]
 
 # The flow's constraints without the two-corner exceptions on axi_clk
-# write_sdc breaks long commands over lines, which are joined first.
-set source [open $results/6_1_round1.sdc]
-set lines [split [string map [list "\\\n" ""] [read $source]] "\n"]
-close $source
-set kept {}
-set dropped 0
-foreach line $lines {
-  if {[regexp {^set_false_path -hold\s+-(from|to) \[get_clocks \{?axi_clk\}?\]$} $line]} {
-    incr dropped
-  } else {
-    lappend kept $line
-  }
-}
-if {$dropped != 2} {
-  utl::error FLW 971 "The ECO's constraints hold $dropped of the two hold exceptions on axi_clk."
-}
-set constraints [open $results/6_1_touchup_timing.sdc w]
-puts $constraints [join $kept "\n"]
-close $constraints
-read_sdc $results/6_1_touchup_timing.sdc
+eco_read_sdc_one_corner $results/6_1_round1.sdc $results/6_1_touchup_timing.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]

@@ -53,14 +53,28 @@ rsp_top-cts: rsp_top-routing-view
 # The global-route stage repairs slew, setup and hold on its own parasitics before detailed
 # routing, with hold aimed 4 ps above the constraints (which carry the specification's 10 ps
 # hold uncertainty). In run rsp_top 10 it took 10 to 32 minutes and left setup at +24.4 ps
-# and 13 slew misses, and the routed base then read -6.4 ps at sign-off; run rsp_top 09,
-# without it, reached detailed routing at -460.9 ps. RSP_TOP_GRT_REPAIR = 0 leaves the
-# repair to the closing ECO, as runs rsp_top 08 and 09 did.
+# and 13 slew misses, and the routed base then read -6.4 ps at sign-off and 380 slew misses;
+# run rsp_top 09, without it, reached detailed routing at -460.9 ps. Setup is therefore
+# repaired to 40 ps, above the 31 ps that run 10 lost from this estimate to extraction, and
+# slew with 20% of margin, as in the engine (flow/rsp_engine/pre_route.tcl).
+# RSP_TOP_GRT_REPAIR = 0 leaves the repair to the closing ECO, as runs rsp_top 08 and 09 did.
+# Hold into and out of axi_clk is then repaired one corner to a session, fast and then slow
+# (flow/rsp_top/hold_corner.tcl), since the two-corner session cannot time it.
 RSP_TOP_GRT_HOLD_MARGIN ?= 4
+RSP_TOP_GRT_SETUP_MARGIN ?= 40
+RSP_TOP_GRT_SLEW_MARGIN ?= 20
 RSP_TOP_GRT_REPAIR ?= 1
+RSP_TOP_GRT_MARGINS = HOLD_SLACK_MARGIN=$(RSP_TOP_GRT_HOLD_MARGIN) \
+  SETUP_SLACK_MARGIN=$(RSP_TOP_GRT_SETUP_MARGIN) SLEW_MARGIN=$(RSP_TOP_GRT_SLEW_MARGIN)
 rsp_top-grt: rsp_top-routing-view
-	+$(RSP_TOP_STAGE) grt "$(RSP_TOP_ORFS) HOLD_SLACK_MARGIN=$(RSP_TOP_GRT_HOLD_MARGIN) \
-	  SKIP_INCREMENTAL_REPAIR=$(if $(filter 0,$(RSP_TOP_GRT_REPAIR)),1,0) do-5_1_grt"
+	+$(RSP_TOP_STAGE) grt --script $(CURDIR)/flow/rsp_top/hold_corner.tcl \
+	  $(CURDIR)/flow/rsp_top/eco_common.tcl -- \
+	  "$(RSP_TOP_ORFS) $(RSP_TOP_GRT_MARGINS) \
+	    SKIP_INCREMENTAL_REPAIR=$(if $(filter 0,$(RSP_TOP_GRT_REPAIR)),1,0) do-5_1_grt" \
+	  "$(RSP_TOP_ORFS) $(RSP_TOP_GRT_MARGINS) CORNERS=fast RSP_TOP_HOLD_CORNER=fast run \
+	    RUN_SCRIPT=$(CURDIR)/flow/rsp_top/hold_corner.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_fast" \
+	  "$(RSP_TOP_ORFS) $(RSP_TOP_GRT_MARGINS) CORNERS=slow RSP_TOP_HOLD_CORNER=slow run \
+	    RUN_SCRIPT=$(CURDIR)/flow/rsp_top/hold_corner.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_slow"
 
 rsp_top-route: rsp_top-routing-view
 	+$(RSP_TOP_STAGE) route "$(RSP_TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"

@@ -1,0 +1,50 @@
+# Hold repair at global route, one corner to a session, as sign-off times the top
+#
+# The global-route stage repairs with both corners loaded, and there the divided clock
+# (axi_clk) takes the slow corner's latency up to its divider at the fast corner too, so the
+# flow's constraints leave hold into and out of axi_clk untimed (post_cts.tcl). This step
+# runs once with CORNERS=fast and once with CORNERS=slow on the stage's result. Each session
+# reads the constraints without those two exceptions, repairs hold on the global route's
+# parasitics, places the new cells, routes their nets globally and writes 5_1_grt.odb again.
+# On run rsp_top 10, which had no such step, sign-off read hold of -30.6 ps at SS and
+# -29.0 ps at FF on the register block's paths into the configuration bridge.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/eco_common.tcl
+set corner $::env(RSP_TOP_HOLD_CORNER)
+if {$::env(CORNERS) ne $corner || $corner ni {slow fast}} {
+  utl::error FLW 963 "The hold step for '$corner' needs CORNERS=$corner, not '$::env(CORNERS)'."
+}
+set results $::env(RESULTS_DIR)
+read_db $results/5_1_grt.odb
+if {![grt::have_routes]} {
+  utl::error FLW 964 "5_1_grt.odb holds no global routes."
+}
+eco_read_sdc_one_corner $results/5_1_grt.sdc $results/5_1_grt_hold_$corner.sdc
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+source $flow_dir/fastroute.tcl
+
+estimate_parasitics -global_routing
+report_eco "hold step at $corner, before repair"
+
+set masters [eco_masters]
+global_route -start_incremental
+# The same margins as the stage's own repair (flow.mk, rsp_top-grt). Setup is only
+# protected in the slow session, the one that reads setup as sign-off does.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -verbose
+set changed [eco_changed $masters]
+utl::info FLW 965 "Hold step at $corner changed [llength $changed] cells."
+eco_place $changed
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_$corner.rpt
+estimate_parasitics -global_routing
+report_eco "hold step at $corner, after repair"
+
+# The stage's constraints stay as they were, with both exceptions, for the two-corner
+# stages that follow.
+write_guides $results/route.guide
+write_db $results/5_1_grt.odb
