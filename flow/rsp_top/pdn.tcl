@@ -8,7 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # bands, and with the blockage made after the grid (run rsp_top 10) the top's M5 straps ran
 # into every engine over its own M5 signal wires, which sign-off's drc saw as 417 spacing
 # and bend markers, and which were shorts where they overlapped.
-source [file join [file dirname [info script]] engine_blockage.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/engine_blockage.tcl
 
 # Standard cells
 # The M5 straps stop at the engines, whose own M5 straps take their place there. The top
