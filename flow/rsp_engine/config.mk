@@ -61,6 +61,8 @@ export PRE_CTS_TCL = $(ENGINE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ENGINE_FLOW)/post_cts.tcl
 export ENGINE_SDC = $(ENGINE_FLOW)/flow.sdc
+# The SRAMs are clocked this far (ps) ahead of the registers' mean at SS (post_cts.tcl)
+export ENGINE_SRAM_CLOCK_LEAD = 10
 
 # Repair margins after the tree (ps). Flat timing across both levels reads hold
 # inside the engine 4 to 6 ps worse than the engine alone. The repair at global

@@ -43,11 +43,14 @@ proc clock_leaves {root} {
 # clock pins meet in two places (the shared pin gap and the block's east side), 25 to
 # 45 um from the nearest leaf buffer. Hung on a leaf net, they would be clocked that
 # wire's delay after the registers that write them, which hold repair then pays for
-# at every SRAM input. Each SRAM gets a buffer of its own beside its clock pin. A
-# group's buffers hang on the net above the nearest leaf buffer, or higher up that
-# branch, whichever brings them nearest the registers' mean arrival at SS: fed from
-# the net above the leaf, the gap's SRAMs still came 49 ps late, because that net
-# then runs 45 um to reach them (run rsp_engine 09).
+# at every SRAM input. Each SRAM gets a buffer of its own beside its clock pin, and
+# each group of them one driver at its centre. The group's driver hangs on the net
+# above the nearest leaf buffer, or higher up that branch, whichever brings the
+# group nearest ENGINE_SRAM_CLOCK_LEAD ps ahead of the registers' mean arrival at
+# SS. Without the group's driver (run rsp_engine 09), all six SRAM buffers hung on one
+# branch net that was routed over 180 um with 4.3 kohm; its far buffers then saw an
+# edge 70 ps late at FF, which the estimate had put at 5 ps, and the ECO needed 4,206
+# hold buffers at the SRAM inputs. The lead covers the SRAMs' 50 ps hold time.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 
@@ -140,26 +143,40 @@ foreach key [dict keys $groups] {
     incr count
   }
 
+  set driver [odb::dbInst_create $block $sram_buffer clkbuf_sram_group_$key]
+  set driver_x 0
+  set driver_y 0
+  foreach buffer $buffers {
+    lassign [$buffer getLocation] x y
+    incr driver_x $x
+    incr driver_y $y
+  }
+  $driver setLocation [expr {$driver_x / [llength $buffers]}] [expr {$driver_y / [llength $buffers]}]
+  $driver setPlacementStatus PLACED
+  set group_net [odb::dbNet_create $block clknet_sram_group_$key]
+  $group_net setSigType CLOCK
+  [$driver findITerm Y] connect $group_net
+  foreach buffer $buffers {
+    [$buffer findITerm A] connect $group_net
+  }
+
+  set lead $::env(ENGINE_SRAM_CLOCK_LEAD)
   set chosen ""
   foreach feed $feeds {
-    foreach buffer $buffers {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $feed
-    }
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $feed
     estimate_parasitics -placement
     set mean [mean_clock_arrival core_clk slow]
     set late [expr {[tcl::mathop::+ {*}[lmap inst $members {sram_clock_arrival $inst}]] / [llength $members] - $mean}]
     utl::info FLW 986 [format "SRAMs at %.1f %.1f on %s: %.1f ps after the registers' mean at SS." \
       [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}] [$feed getName] $late]
-    if {$chosen eq "" || abs($late) < abs($chosen_late)} {
+    if {$chosen eq "" || abs($late + $lead) < abs($chosen_late + $lead)} {
       set chosen $feed
       set chosen_late $late
     }
   }
-  foreach buffer $buffers {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $chosen
-  }
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect $chosen
   utl::info FLW 983 [format "%d SRAM clock pins on buffers of their own, fed from %s, %.1f ps from the registers' mean at SS." \
     [llength $members] [$chosen getName] $chosen_late]
 }
