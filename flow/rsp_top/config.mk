@@ -110,9 +110,12 @@ export PRE_CTS_TCL = $(RSP_TOP_FLOW)/pre_cts.tcl
 export RSP_TOP_HTREE_TCL = $(RSP_TOP_FLOW)/htree.tcl
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export RSP_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
-# Large leaf clusters keep the strips' trees shallow, since the legs already take a third of
-# the top's latency budget.
-export RSP_CTS_CLUSTER_SIZE = 30
+# Leaf clusters are cut by count only: the diameter never binds in the east strip's tall,
+# narrow result entries, where clusters of 30 spanned up to 120 um and run rsp_top 10's
+# routed top had 34 register clock pins over 60 ps at TT (51 at SS). Clusters of 18 stayed
+# under 50 ps at both corners in a tree-stage trial on run 10's placement, for 207 more leaf
+# buffers and about 3 ps more latency.
+export RSP_CTS_CLUSTER_SIZE = 18
 export RSP_CTS_CLUSTER_DIAMETER = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RSP_TOP_FLOW)/post_cts.tcl
