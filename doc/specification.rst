@@ -587,8 +587,11 @@ The global router halves M6 over any macro obstruction on M5, as room for wide v
 the top never makes over an engine, which left it about half of those tracks (run
 rsp_top 05). The top's flow therefore reads a routing view of the engine whose M5
 obstruction covers only a 0.54 um band along the north edge, where every M5 signal pin
-lies, and closes the rest of M5 over each engine with a routing blockage after the power
-grid is built. The router widens any obstruction band past one of its cells, so bands
+lies, and closes the rest of M5 over each engine with a routing blockage before the power
+grid is built. The grid's M5 straps then stop at the engines' edges, and its via stacks
+still land on the engines' supply straps. Run rsp_top 10 made the blockage after the grid,
+and there the top's M5 straps ran into every engine over its own M5 signal wires, which the
+top's drc flagged and which shorted where they overlapped. The router widens any obstruction band past one of its cells, so bands
 along the other edges, as the view had up to run rsp_top 09, still halved M6 in a line of
 cells inside each engine's side edges, where that run's clock nets overflowed on M6. With
 the north band alone the trunk, the H-tree and the upper levels of the tree builder's trees
@@ -611,7 +614,10 @@ pins face the central channel. Each engine's tap buffer stands 1.5 um from its c
 The top's own tap is a ninth leg with the same buffer stages and wire length as an engine
 leg, folded back so that it ends at the centre of the central channel. It drives two equal
 legs along the channel to a root buffer at the centre of each strip, and the tree builder
-builds the trees below those roots and below every clock gate. The buffer that the tree
+builds the trees below those roots and below every clock gate, with at most 18 registers
+on a leaf. The east strip's result entries are tall and narrow, and leaves of 30 spanned up
+to 120 um there, which slowed the clock edge at their far registers past 60 ps (run
+rsp_top 10). The buffer that the tree
 builder puts at the root of each tree is taken out again, since the strip root or the gate
 already drives that net. The clock gates are ICGx4 cells, and every clock cell of the top (trunk, H-tree, taps,
 tree buffers and gates) is at the super-low threshold (SLVT), whose smaller delay shortens
@@ -629,10 +635,12 @@ Inside the engine the tree builder builds the register tree from ``clk`` with BU
 at SLVT. The SRAMs stay off it while it is built, since it would give them a macro tree of
 their own, clocked well ahead of the registers. Their clock pins meet in two places (the
 shared pin gap and the SRAM block's east side), 30 to 50 um from the nearest leaf buffer,
-so each of the two groups gets a buffer of its own beside it, fed from the net that feeds
-the nearest leaf buffer. Leaves are looked for through buffers only, so that net is never
-behind a clock gate. The SRAMs are then clocked one buffer below the same branch as
-their registers, not a long wire after them. Pad buffers (BUFx4) between ``clk`` and the
+so each SRAM gets a buffer beside its clock pin and each of the two groups one driver at
+its centre. The driver hangs on the net above the nearest leaf buffer, or higher up that
+branch, whichever clocks the group nearest 10 ps ahead of the registers' mean at SS, since
+the SRAMs' inputs need 50 ps of hold. Leaves are looked for through buffers only, so that
+net is never behind a clock gate. In run rsp_engine 09 all six SRAM buffers hung on one
+branch net, routed over 180 um, and the far ones saw the edge about 70 ps late at FF. Pad buffers (BUFx4) between ``clk`` and the
 tree's root then bring the registers' mean arrival at SS to within half a pad of 280 ps,
 the top tree's own latency, so that the engines' registers line up with the top's.
 
