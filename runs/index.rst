@@ -243,6 +243,18 @@ is the global router's, and area is the standard-cell area without macros.
      - 0 (router); drc pass on 36 of 144 windows (first base)
      - 3,566.3 (final report, first base)
      - :doc:`rsp_engine_09_square`
+   * - rsp_engine 10
+     - engine
+     - 7d42d2d (ECO on run 09), 5817154 (new tree), in the record
+     - closing ECO on run 09's routed base; tree stage again with SRAM group drivers, routed,
+       closing ECO, views, whole sign-off (SIGNOFF PASS)
+     - +33.5 (sign-off)
+     - 0
+     - +3.4 at FF (sign-off)
+     - 0
+     - 0 (router); drc pass
+     - 3,622.9 (sign-off)
+     - :doc:`rsp_engine_10_sram_clock`
    * - rsp_top 10
      - top
      - 9065e94 to 977b5f7 (in the record)
