@@ -48,5 +48,39 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name rsp_engine_$corner -cell_name rsp_engine \
   $::env(ABSTRACT_DIR)/rsp_engine_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/rsp_engine.lef
+  set lef $::env(ABSTRACT_DIR)/rsp_engine.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # The bloated obstructions end at the routed shapes nearest each edge, so they moved with
+  # every route of the engine (the south edge from 0.517 to 0.175 um between runs
+  # rsp_engine 09 and 10), and a top routed against one view shorted to the engine of the
+  # next. Every obstruction covers the whole outline instead.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $dbu}] \
+    [expr {double([$die yMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set stream [open $lef]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set inside 0
+  set rewritten 0
+  set kept {}
+  foreach line $lines {
+    if {[regexp {^  OBS} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^  END} $line]} {
+      set inside 0
+    } elseif {$inside && [regexp {^\s+RECT } $line]} {
+      set line $outline
+      incr rewritten
+    }
+    lappend kept $line
+  }
+  if {$rewritten == 0} {
+    utl::error FLW 993 "No obstruction found in $lef."
+  }
+  set stream [open $lef w]
+  puts -nonewline $stream [join $kept "\n"]
+  close $stream
+  utl::info FLW 994 "$rewritten obstructions of the abstract set to the outline."
 }
