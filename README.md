@@ -9,43 +9,42 @@ identical reassembly engines (`rsp_engine`, six 256x64 SRAMs each), hardened as 
 partition, under a shared top (`rsp_top`) with the dispatcher, the output arbiter and an
 AXI4-Lite register block.
 
-![Routed top, run rsp_top 10](runs/images/rsp_top_10_small.png)
+![Routed top, run rsp_top 11](runs/images/rsp_top_11_small.png)
 
-The routed top of run rsp_top 10: eight square engines in two rows of four, row 1 mirrored,
+The routed top of run rsp_top 11: eight square engines in two rows of four, row 1 mirrored,
 the dispatcher and register block in the west strip, the output arbiter in the east strip,
-552.3 x 265.1 um (2.08:1). runs/images/rsp_top_10_route.png is the larger picture.
+552.3 x 265.1 um (2.08:1). runs/images/rsp_top_11_route.png is the larger picture.
 
-**The design is not signed off.** Run rsp_engine 09 drew the engine again as a square of
-115.56 um (commits 9065e94 to be3536c) and run rsp_top 10 built the top on it through
-detailed routing and its final report (commits 9065e94 to 977b5f7), with the global-route
-stage's own repair, the H-tree on M6 and M7, padding judged at both corners and scan chains
-that keep each clock gate's flops together. Part of the sign-off command ran on that routed
-top before any closing ECO: setup misses by 6.4 ps on six input paths, hold by 30.6 ps on
-the register block's paths into the configuration bridge, 380 pins miss the slew limit and
-34 register clock pins the 60 ps clock slew at TT. Tap spread (8.4 ps), hold-buffer area
-(3.8% at the top) and static drop (0.58%) now pass, and insertion (623 ps) and skew (106
-ps, boundary paths 119 ps) miss by less than before (runs/rsp_top_10_square.rst). The
-square engine, routed by the committed flow (slew and setup repaired at global route),
-meets setup (+43.1 ps) and slew and misses hold by 13.5 ps at FF on nine SRAM inputs
-before its closing ECO, which did not run on it (runs/rsp_engine_09_square.rst). Runs rsp_engine 07 and 08 (the earlier, 127.2 x 104.8 um engine) gave `SIGNOFF PASS`.
+**The top is not signed off; the engine is.** Run rsp_engine 10 (commits 7d42d2d to
+5817154) gave each SRAM group a clock driver of its own, and its ECO'd engine passes the
+whole sign-off command (`SIGNOFF PASS`, setup +33.5 ps, hold +3.4 ps, 7.3% hold buffers;
+runs/rsp_engine_10_sram_clock.rst). Run rsp_top 11 (commits 31f3156 to 630b5b2) kept the
+top's grid off the engines, repaired hold into and out of axi_clk one corner to a session at
+global route, and cut the leaf clusters to 18 registers. On its hand-off database the
+sign-off command passed macros, clocks, setup, ir and the function checks, and failed on
+hold at 84 input-port paths (-25.9 ps at FF, -43.7 ps at SS), 40 slew misses and shorts at
+the engines' edges, which came from the engine view's change between engine runs
+(runs/rsp_top_11_grid_and_hold.rst). The engine's view now obstructs its whole outline, and
+the top is being built again against it. Its flat figures below are still run rsp_top 10's.
 
 ## Targets and results
 
-Figures come from the runs named, on the commits given in runs/index.rst. The top's figures
-are of the routed base of run rsp_top 10 (variant r10d, no closing ECO), read by part of the
-sign-off command (`--only`) and by the project's flat scripts with the eight engines of run
-rsp_engine 09's routed base; run rsp_top 09's figures (the earlier outline, after its
-closing ECO) stand beside them. The testbench figures come from the top's sign-off bench,
-which CI runs on every landing. "Engine" figures are of the partition alone.
+Figures come from the runs named, on the commits given in runs/index.rst. The engine's
+figures are of run rsp_engine 10's ECO'd engine (whole sign-off, `SIGNOFF PASS`). The top's
+slack figures are of run rsp_top 11's hand-off database (sign-off command, stopped in drc);
+its flat figures (flat timing, insertion, skew, taps, hold buffers at the top, SLVT, chains,
+IR) are of run rsp_top 10's routed base with run rsp_engine 09's engines, since the
+project's scripts have not yet run on run 11. The testbench figures come from the top's
+sign-off bench, which CI runs on every landing. "Engine" figures are of the partition alone.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
-| 800 MHz, setup met flat at SS | engine alone +43.1 ps (run rsp_engine 09, committed flow, before its ECO); top -6.4 ps (sign-off); flat -93.4 ps, the engines' own paths in the earlier routed base that run rsp_top 10 was built on (run rsp_top 09: -528.9 ps) | sign-off slack; scripts/signoff/flat_timing.py |
-| hold met flat at FF | engine alone -13.5 ps (run rsp_engine 09, before its ECO); top -29.0 ps at FF and -30.6 ps at SS, register block into the bridge; flat -30.6 ps (run rsp_top 09: -83.9 ps) | as above |
+| 800 MHz, setup met flat at SS | engine alone +33.5 ps (run rsp_engine 10, sign-off); top met (run rsp_top 11, sign-off; run 10: -6.4 ps); flat -93.4 ps, the engines' own paths in the earlier routed base that run rsp_top 10 was built on (run rsp_top 09: -528.9 ps) | sign-off slack; scripts/signoff/flat_timing.py |
+| hold met flat at FF | engine alone +3.4 ps (run rsp_engine 10, sign-off); top -25.9 ps at FF and -43.7 ps at SS on input-port paths (run rsp_top 11, sign-off; run 10: -29.0 and -30.6 ps, register block into the bridge); flat -30.6 ps (run rsp_top 09: -83.9 ps) | as above |
 | insertion at most 600 ps (700 behind the divider) | flat: core_clk 623 ps, axi_clk 489 ps at SS (run rsp_top 09: 857 and 730 ps) | scripts/signoff/clock_insertion.py |
 | skew at most 100 ps across the hierarchy | flat core_clk spread 106 ps at SS and 69 ps at FF, boundary paths 119 ps (SS) and 115 ps (FF) (run rsp_top 09: 159, 174, 268 and 277 ps) | scripts/signoff/clock_skew.py |
 | tap arrivals within 15 ps | extracted 8.4 ps (SS), 7.5 ps (FF) (run rsp_top 09: 32.8 and 28.7 ps) | scripts/signoff/tap_spread.py |
-| hold buffers under 10% of cell area | engine 6.52%, top 3.83% (run rsp_top 09: 16.61% at the top) | scripts/signoff/hold_buffers.py |
+| hold buffers under 10% of cell area | engine 7.3% (run rsp_engine 10, its flow report), top 3.83% (run rsp_top 09: 16.61% at the top) | scripts/signoff/hold_buffers.py |
 | SLVT at most 35% of cells | engine 20.8%, top 8.9% | scripts/signoff/slvt_share.py |
 | static IR drop at most 3% (engine share 1.0%) | top 0.58%, engine 0.25% (run rsp_engine 09's routed base) | sign-off ir |
 | no scan chain over 800 flops | engine 8 chains of 520; top 80 chains of 189 to 611, 16 of them the top's own | scripts/signoff/scan_chains.py |
@@ -62,8 +61,8 @@ which CI runs on every landing. "Engine" figures are of the partition alone.
 | protocol models (`make model`) | pass, outside CI |
 | RTL of both levels, `RANGE_SLOTS` = 5 | frozen from commit ca3bd7d; the outlines drawn again without an RTL change (engine 115.56 x 115.56 um, top 552.258 x 265.14 um) |
 | engine and top testbenches, mutants | pass in CI; the two engine survivors of the mutant check are caught by the engine's probe run, which CI also runs (doc/verification.rst); the top checks round-robin fairness and each engine's order |
-| engine flow | square engine routed (run rsp_engine 09): with slew and setup repaired at global route it meets setup and slew and misses hold at nine SRAM inputs before its closing ECO, which did not run on it (signoff/pending). The earlier engine signed off (runs rsp_engine 07 and 08) |
-| top flow | run rsp_top 10 routed to its final report and GDS with the square engine's routed base; part of the sign-off command ran on it (slack, clocks, electrical, macros, drc on two M5 rules inside two engines' east edges and the aspect-ratio goal miss, listed in signoff/pending); lvs and the closing ECO were not run on it |
+| engine flow | run rsp_engine 10 routed and ECO'd; the whole sign-off command gives `SIGNOFF PASS` (runs/rsp_engine_10_sram_clock.rst) |
+| top flow | run rsp_top 11 routed and handed off without its ECO (the incremental ECO did not route); sign-off: macros, clocks, setup, ir and the function checks pass; hold at input ports, 40 slew misses and shorts at the engines' edges fail (signoff/pending); being built again against the engine's new view |
 | four-state reset simulation, scan shift simulation | `make xcheck` passes on the synthesized netlists; the scan shift simulation passes through all 80 chains of run rsp_top 10's routed base with run rsp_engine 09's engines (`scripts/run_scan_shift.sh` with that run's database and chain file) |
 | flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run on run rsp_top 10: tap spread, hold-buffer area, SLVT, chains and utilization pass; flat timing, insertion and skew miss (signoff/pending) |
 | hand-off views (`make handoff`) and acceptance records (`make acceptance`) | written and run on run rsp_top 09's databases; not yet on a signed-off design, and no release is made |
