@@ -255,6 +255,18 @@ is the global router's, and area is the standard-cell area without macros.
      - 0 (router); drc pass
      - 3,622.9 (sign-off)
      - :doc:`rsp_engine_10_sram_clock`
+   * - rsp_top 11
+     - top
+     - 31f3156 to 630b5b2
+     - grid off the engines, one-corner hold sessions at global route, leaves of 18; routed,
+       handed off without ECO (incremental ECO trial did not route); sign-off up to drc
+     - met (sign-off)
+     - 0
+     - -25.9 at FF (input ports), -43.7 at SS (sign-off)
+     - 0
+     - 1 (router); sign-off routing and lvs: shorts at the engines' edges
+     - -
+     - :doc:`rsp_top_11_grid_and_hold`
    * - rsp_top 10
      - top
      - 9065e94 to 977b5f7 (in the record)
