@@ -218,3 +218,48 @@ estimates until the runs named give measured ones.
      - low
      - Stated. The difference is about 1 ps.
      - Run rsp_top 10, tree stage
+
+Faults found by the runs of the square outline
+----------------------------------------------
+
+These came out of runs rsp_engine 10 and rsp_top 11, not out of a review, and each changed
+the plan or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The routing view obstructs only the engines' north bands on M5, and the blockage over
+       the rest was made after the grid, so the top's M5 straps crossed every engine over its
+       own M5 wires (drc markers, and shorts where they overlapped).
+     - high
+     - The grid script makes the M5 blockage first; the straps stop at the engines and the
+       via stacks still land on the engines' supply straps.
+     - Run rsp_top 11's floorplan: no top M5 inside an engine, 3,440 via stacks onto the
+       supply straps; sign-off drc (open until a top built on the final view passes it)
+   * - All six SRAM clock buffers of an engine share one branch net, routed over 180 um, so
+       the SRAMs are clocked about 44 ps after the registers at SS and hold repair at their
+       inputs grows past 4,000 buffers.
+     - high
+     - Each SRAM group gets a driver at its centre, fed to clock the group 10 ps ahead of
+       the registers' mean (the SRAMs' inputs need 50 ps of hold).
+     - Run rsp_engine 10: hold +3.4 ps after the ECO, 3,613 hold buffers (7.3%), whole
+       sign-off passes
+   * - The engine's abstract bloats each obstruction to the routed shapes nearest the edges,
+       so the view moves with every route of the engine and a top routed against one view
+       shorts to the next engine.
+     - high
+     - The abstract obstructs the whole outline on every layer.
+     - Run rsp_top 11 (shorts at the engines' edges on the first build); the top's sign-off
+       routing and lvs on a build against the new view
+   * - Input ports' delays count from the register nearest the top's mean clock arrival, so
+       a first register behind extra padding (the divider's phase register, 67 ps later at
+       FF) misses hold from its port.
+     - medium
+     - Open. Hold repair of the port paths one corner to a session, or a first register
+       nearer the mean.
+     - Run rsp_top 11's sign-off slack (84 paths at FF)
