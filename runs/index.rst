@@ -257,14 +257,15 @@ is the global router's, and area is the standard-cell area without macros.
      - :doc:`rsp_engine_10_sram_clock`
    * - rsp_top 11
      - top
-     - 31f3156 to 630b5b2
-     - grid off the engines, one-corner hold sessions at global route, leaves of 18; routed,
-       handed off without ECO (incremental ECO trial did not route); sign-off up to drc
-     - met (sign-off)
+     - 31f3156 to 630b5b2; second build from 9163c4b
+     - grid off the engines, one-corner hold sessions at global route, leaves of 18; built
+       twice (second against the engine's outline view), handed off without ECO
+       (incremental ECO trial did not route); whole sign-off, flat scripts
+     - met (sign-off); +20.2 flat
      - 0
-     - -25.9 at FF (input ports), -43.7 at SS (sign-off)
+     - -20.3 at FF, -23.5 at SS, input ports (sign-off); -11.0 flat
      - 0
-     - 1 (router); sign-off routing and lvs: shorts at the engines' edges
+     - 0 (router, second build); sign-off routing and lvs pass (first build: shorts)
      - -
      - :doc:`rsp_top_11_grid_and_hold`
    * - rsp_top 10

@@ -17,6 +17,10 @@ From commit 630b5b2 (the grid, hold and leaf changes are in commits 31f3156 to 6
    make rsp_top-eco RSP_TOP_ECO_ROUTE=incremental                  # trial, not used
    make rsp_top-eco RSP_TOP_ECO_ROUND1=0                           # hand-off of the routed base
    signoff run signoff/rsp_top.toml
+   # second build, from commit 9163c4b (the engine's outline view)
+   make rsp_top-place rsp_top-cts rsp_top-grt rsp_top-route rsp_top-final RSP_TOP_CORES=12
+   make rsp_top-eco RSP_TOP_CORES=12 RSP_TOP_ECO_ROUND1=0
+   signoff run signoff/rsp_top.toml
 
 Grid
 ----
@@ -93,10 +97,6 @@ all 64 passes after one restart on ``DRT-1231``, so its database was not used. T
 not traced. The top was handed off from its routed base (``RSP_TOP_ECO_ROUND1=0``), and the
 flow's default ECO is still the whole reroute.
 
-.. figure:: images/rsp_top_11_route.png
-   :width: 90%
-
-   The routed top of run rsp_top 11 as handed off (make rsp_top-images-final).
 
 Sign-off of the hand-off
 ------------------------
@@ -146,3 +146,62 @@ edge, and handed off against run rsp_engine 10's, whose obstructions start at 0.
 where the new engine has its own wires. The engine's abstract now obstructs its whole
 outline on every layer (commit in flow/rsp_engine/abstract.tcl), so that the view no longer
 moves with the engine's route, and the top was built again against it (below).
+
+Second build against the engine's outline view
+-----------------------------------------------
+
+The top was built again from synthesis against the view of run rsp_engine 10 with
+obstructions over the whole outline (commit 9163c4b), on 12 threads: placement 10.9
+minutes, tree stage 3.0, global route with its hold sessions 12.4, detailed route 18.5,
+final report 3.6, hand-off 3.3. The tree stage padded as before (``FLW-0930``: three pads
+behind each engine tap, engines +27.8 ps at SS and -18.7 ps at FF against the top's
+registers) and inserted 3,873 hold buffers; the fast hold session again found and repaired
+the axi_clk paths (213 hold buffers, -28.4 to +3.8 ps). The detailed route ended with no
+violation (937,213 um), and the final report read +47.0 ps of setup, 31 slew misses and 7
+hold misses with both corners loaded. The top was handed off from this routed base.
+
+.. list-table:: Sign-off of the hand-off databases
+   :header-rows: 1
+
+   * - Check
+     - First build
+     - Second build
+   * - macros, routing, lvs
+     - macros pass; routing and lvs fail (shorts at the engines' edges)
+     - pass
+   * - slack: setup
+     - met
+     - met
+   * - slack: hold (input ports into their first registers)
+     - -43.7 ps at SS, -25.9 ps at FF (84 endpoints)
+     - -23.5 ps at SS, -20.3 ps at FF (79 endpoints)
+   * - electrical: slew at SS
+     - 40 pins over, worst 383 ps
+     - 31 pins over, worst 407.5 ps
+   * - clocks: register clock pins at TT
+     - pass
+     - 2 pins over 60 ps, worst 76.3 ps (``ack_register[133]``)
+   * - ir, grid, power, bench, mutants, gatesim, equiv, sdc, exceptions
+     - pass
+     - pass
+
+The project's flat scripts then ran on the sign-off command's exports of both levels (the
+commands of scripts/signoff/run_all.py, one after the other)::
+
+   flat_timing: FAIL setup WNS 20.2 ps, hold WNS -11.0 ps (func FF hold, shift FF hold negative)
+   insertion_delay: FAIL axi_clk SS 489, core_clk SS 633, axi_clk FF 359, core_clk FF 436 ps (limits core_clk 600, axi_clk 700)
+   clock_skew_hierarchy: FAIL axi_clk SS spread 5, core_clk SS spread 114, boundary SS 97, axi_clk FF spread 6, core_clk FF spread 54, boundary FF 101 ps (limit 100)
+   tap_spread: PASS spread SS 6.9, FF 6.2 ps (limit 15)
+   hold_buffer_area: PASS rsp_engine 7.27%, rsp_top 4.96% (limit under 10%)
+   slvt_share: PASS rsp_engine 20.10%, rsp_top 9.02% (limit 35%)
+   scan_chains: PASS engine 8 chains of 520 to 520 flops, top 80 chains of 189 to 611 flops (limit 800)
+   engine_utilization: PASS 54.12% at synthesis, 59.79% routed (start 54 +- 1.5%)
+
+Flat setup is met for the first time on the square outline. Insertion is set by the top's
+own tree, about 300 ps from its tap to its registers at SS, to which the engines are
+padded, so it stays over 600 ps until that tree is shorter.
+
+.. figure:: images/rsp_top_11_route.png
+   :width: 90%
+
+   The routed top of run rsp_top 11's second build as handed off (make rsp_top-images-final).

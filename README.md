@@ -18,40 +18,40 @@ the dispatcher and register block in the west strip, the output arbiter in the e
 **The top is not signed off; the engine is.** Run rsp_engine 10 (commits 7d42d2d to
 5817154) gave each SRAM group a clock driver of its own, and its ECO'd engine passes the
 whole sign-off command (`SIGNOFF PASS`, setup +33.5 ps, hold +3.4 ps, 7.3% hold buffers;
-runs/rsp_engine_10_sram_clock.rst). Run rsp_top 11 (commits 31f3156 to 630b5b2) kept the
-top's grid off the engines, repaired hold into and out of axi_clk one corner to a session at
-global route, and cut the leaf clusters to 18 registers. On its hand-off database the
-sign-off command passed macros, clocks, setup, ir and the function checks, and failed on
-hold at 84 input-port paths (-25.9 ps at FF, -43.7 ps at SS), 40 slew misses and shorts at
-the engines' edges, which came from the engine view's change between engine runs
-(runs/rsp_top_11_grid_and_hold.rst). The engine's view now obstructs its whole outline, and
-the top is being built again against it. Its flat figures below are still run rsp_top 10's.
+runs/rsp_engine_10_sram_clock.rst). Run rsp_top 11 (commits 31f3156 to 9163c4b) keeps the
+top's grid off the engines, repairs hold into and out of axi_clk one corner to a session at
+global route, uses leaf clusters of 18 registers, and was built against the engine's view
+with obstructions over its whole outline. On its hand-off database (the routed base; the
+closing ECO did not route in its incremental mode) the sign-off command passes macros,
+routing, lvs, setup, ir and the function checks, and misses hold on input-port paths
+(-23.5 ps at SS, -20.3 ps at FF), 31 slew limits and 2 register clock pins at TT. Flat
+timing meets setup (+20.2 ps) and misses hold by 11.0 ps at FF; insertion (633 ps) and
+skew (114 ps, boundary paths 101 ps) miss (runs/rsp_top_11_grid_and_hold.rst).
 
 ## Targets and results
 
 Figures come from the runs named, on the commits given in runs/index.rst. The engine's
 figures are of run rsp_engine 10's ECO'd engine (whole sign-off, `SIGNOFF PASS`). The top's
-slack figures are of run rsp_top 11's hand-off database (sign-off command, stopped in drc);
-its flat figures (flat timing, insertion, skew, taps, hold buffers at the top, SLVT, chains,
-IR) are of run rsp_top 10's routed base with run rsp_engine 09's engines, since the
-project's scripts have not yet run on run 11. The testbench figures come from the top's
-sign-off bench, which CI runs on every landing. "Engine" figures are of the partition alone.
+figures are of the hand-off database of run rsp_top 11's second build, read by the sign-off
+command and by the project's flat scripts with the eight engines of run rsp_engine 10. The
+testbench figures come from the top's sign-off bench, which CI runs on every landing.
+"Engine" figures are of the partition alone.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
-| 800 MHz, setup met flat at SS | engine alone +33.5 ps (run rsp_engine 10, sign-off); top met (run rsp_top 11, sign-off; run 10: -6.4 ps); flat -93.4 ps, the engines' own paths in the earlier routed base that run rsp_top 10 was built on (run rsp_top 09: -528.9 ps) | sign-off slack; scripts/signoff/flat_timing.py |
-| hold met flat at FF | engine alone +3.4 ps (run rsp_engine 10, sign-off); top -25.9 ps at FF and -43.7 ps at SS on input-port paths (run rsp_top 11, sign-off; run 10: -29.0 and -30.6 ps, register block into the bridge); flat -30.6 ps (run rsp_top 09: -83.9 ps) | as above |
-| insertion at most 600 ps (700 behind the divider) | flat: core_clk 623 ps, axi_clk 489 ps at SS (run rsp_top 09: 857 and 730 ps) | scripts/signoff/clock_insertion.py |
-| skew at most 100 ps across the hierarchy | flat core_clk spread 106 ps at SS and 69 ps at FF, boundary paths 119 ps (SS) and 115 ps (FF) (run rsp_top 09: 159, 174, 268 and 277 ps) | scripts/signoff/clock_skew.py |
-| tap arrivals within 15 ps | extracted 8.4 ps (SS), 7.5 ps (FF) (run rsp_top 09: 32.8 and 28.7 ps) | scripts/signoff/tap_spread.py |
-| hold buffers under 10% of cell area | engine 7.3% (run rsp_engine 10, its flow report), top 3.83% (run rsp_top 09: 16.61% at the top) | scripts/signoff/hold_buffers.py |
-| SLVT at most 35% of cells | engine 20.8%, top 8.9% | scripts/signoff/slvt_share.py |
-| static IR drop at most 3% (engine share 1.0%) | top 0.58%, engine 0.25% (run rsp_engine 09's routed base) | sign-off ir |
+| 800 MHz, setup met flat at SS | engine alone +33.5 ps (run rsp_engine 10, sign-off); top met (sign-off; run 10: -6.4 ps); flat +20.2 ps (run rsp_top 10: -93.4 ps) | sign-off slack; scripts/signoff/flat_timing.py |
+| hold met flat at FF | engine alone +3.4 ps (run rsp_engine 10, sign-off); top -20.3 ps at FF and -23.5 ps at SS on paths from input ports into their first registers (sign-off; run 10: -29.0 and -30.6 ps, register block into the bridge); flat -11.0 ps at FF on 7 endpoints (run rsp_top 10: -30.6 ps) | as above |
+| insertion at most 600 ps (700 behind the divider) | flat: core_clk 633 ps, axi_clk 489 ps at SS (run rsp_top 10: 623 and 489 ps) | scripts/signoff/clock_insertion.py |
+| skew at most 100 ps across the hierarchy | flat core_clk spread 114 ps at SS and 54 ps at FF, boundary paths 97 ps (SS) and 101 ps (FF) (run rsp_top 10: 106, 69, 119 and 115 ps) | scripts/signoff/clock_skew.py |
+| tap arrivals within 15 ps | extracted 6.9 ps (SS), 6.2 ps (FF) (run rsp_top 10: 8.4 and 7.5 ps) | scripts/signoff/tap_spread.py |
+| hold buffers under 10% of cell area | engine 7.27%, top 4.96% (run rsp_top 10: 6.52% and 3.83%) | scripts/signoff/hold_buffers.py |
+| SLVT at most 35% of cells | engine 20.1%, top 9.0% | scripts/signoff/slvt_share.py |
+| static IR drop at most 3% (engine share 1.0%) | top 1.68% (VSS; run rsp_top 10, whose grid crossed the engines: 0.58%), engine 0.25% (run rsp_engine 10) | sign-off ir |
 | no scan chain over 800 flops | engine 8 chains of 520; top 80 chains of 189 to 611, 16 of them the top's own | scripts/signoff/scan_chains.py |
 | outline: engine at most 13,400 um2, top at most 150,000 um2 and 1.8 to 2.2:1, channels at most 12 um | engine 13,354 um2; top 146,426 um2, 2.08:1, channels 10.008 and 11.976 um | sign-off size and goals (die area); scripts/check_floorplan.py (ratio and channels) |
 | 800 M segments/s | 800 (all eight engines); trains of eight 800; random indices 652 | top testbench, workload and trains runs |
 | segment-in to ACK-out at most 20 cycles | 18 | top testbench, workload run |
-| engine utilization 54% at start | 54.1% at synthesis, 58.9% routed | scripts/signoff/utilization.py |
+| engine utilization 54% at start | 54.1% at synthesis, 59.8% routed | scripts/signoff/utilization.py |
 
 ## Status
 
@@ -62,9 +62,9 @@ sign-off bench, which CI runs on every landing. "Engine" figures are of the part
 | RTL of both levels, `RANGE_SLOTS` = 5 | frozen from commit ca3bd7d; the outlines drawn again without an RTL change (engine 115.56 x 115.56 um, top 552.258 x 265.14 um) |
 | engine and top testbenches, mutants | pass in CI; the two engine survivors of the mutant check are caught by the engine's probe run, which CI also runs (doc/verification.rst); the top checks round-robin fairness and each engine's order |
 | engine flow | run rsp_engine 10 routed and ECO'd; the whole sign-off command gives `SIGNOFF PASS` (runs/rsp_engine_10_sram_clock.rst) |
-| top flow | run rsp_top 11 routed and handed off without its ECO (the incremental ECO did not route); sign-off: macros, clocks, setup, ir and the function checks pass; hold at input ports, 40 slew misses and shorts at the engines' edges fail (signoff/pending); being built again against the engine's new view |
-| four-state reset simulation, scan shift simulation | `make xcheck` passes on the synthesized netlists; the scan shift simulation passes through all 80 chains of run rsp_top 10's routed base with run rsp_engine 09's engines (`scripts/run_scan_shift.sh` with that run's database and chain file) |
-| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run on run rsp_top 10: tap spread, hold-buffer area, SLVT, chains and utilization pass; flat timing, insertion and skew miss (signoff/pending) |
+| top flow | run rsp_top 11 built twice, the second time against the engine's outline view; handed off without its ECO (the incremental ECO did not route on the first build); sign-off: macros, routing, lvs, setup, ir and the function checks pass; hold at input ports, 31 slew misses and 2 register clock pins at TT fail (signoff/pending) |
+| four-state reset simulation, scan shift simulation | `make xcheck` passes on the synthesized netlists; the scan shift simulation passed through all 80 chains of run rsp_top 10's routed base with run rsp_engine 09's engines and was not run on run 11 |
+| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run on run rsp_top 11's second build with run rsp_engine 10's engines: flat setup, tap spread, hold-buffer area, SLVT, chains and utilization pass; flat hold, insertion and skew miss (signoff/pending) |
 | hand-off views (`make handoff`) and acceptance records (`make acceptance`) | written and run on run rsp_top 09's databases; not yet on a signed-off design, and no release is made |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
 
