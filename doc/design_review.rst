@@ -260,6 +260,7 @@ the plan or the flow.
        a first register behind extra padding (the divider's phase register, 67 ps later at
        FF) misses hold from its port.
      - medium
-     - Open. Hold repair of the port paths one corner to a session, or a first register
-       nearer the mean.
+     - Open. The flow's constraints keep the reference register that the tree stage chose,
+       while sign-off picks the one nearest the mean on the final layout at each corner; the
+       one-corner hold sessions can read the constraints again on the current tree.
      - Run rsp_top 11's sign-off slack (84 paths at FF)

@@ -137,8 +137,10 @@ The hold misses are no longer the register block's paths: the one-corner session
 those. They run from input ports (``axi_phase``, ``scan_in``, ``seg_in_data``) into their
 first registers. Each port's input delay counts from the register nearest the top's mean
 clock arrival (at FF, an arbiter register at 362.9 ps), and the divider's phase register sits
-behind the west strip's branch pads at 429.9 ps. The flow's own hold repair did not report
-these paths; why was not traced.
+behind the west strip's branch pads at 429.9 ps. The flow's own hold repair did not see these
+paths: its constraints keep the reference register that the tree stage chose
+(``u_out_arbiter/g_engine[0].beat_data[43]``, in 5_1_grt.sdc), while sign-off picks the
+register nearest the mean on the final layout at each corner on its own.
 
 The shorts come from the engine's view. The top was routed against the view of run
 rsp_engine 09's routed base, whose obstructions started 0.517 um inside the engine's south
