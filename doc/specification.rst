@@ -373,11 +373,9 @@ the final run. Until then the engine is signed off against the planned budgets a
 
 .. Port budget table, written by scripts/acceptance/port_budgets.py up to its end mark
 
-The figures below come from the flat timing of run rsp_top 09 (commit db1f52d) and are to be
+The figures below come from the flat timing of run rsp_top 11 (commit 9163c4b) and are to be
 generated again from the final run. "Left to the engine" is what a functional path keeps inside
-the engine of the 1,250 ps period, less 40 ps of setup uncertainty, after the -max budget. The
-top takes more than that whole time at the pins of the configuration requests and the result
-link, so no engine can meet these budgets until those paths of the top are repaired.
+the engine of the 1,250 ps period, less 40 ps of setup uncertainty, after the -max budget.
 
 .. list-table:: Engine port budgets from flat timing (ps)
    :header-rows: 1
@@ -391,67 +389,67 @@ link, so no engine can meet these budgets until those paths of the top are repai
      - shift -min
    * - ``seg_valid``, ``seg_data[*]``, ``seg_discard``
      - in
-     - 908
-     - 24
-     - 302
-     - 908
-     - 24
+     - 682
+     - 3
+     - 528
+     - 682
+     - 3
    * - ``seg_credit``
      - out
-     - 790
-     - -52
-     - 420
-     - 790
-     - -52
+     - 569
+     - 14
+     - 641
+     - 569
+     - 14
    * - ``cfg_req_*``
      - in
-     - 1,219
-     - 55
-     - -9
-     - 1,219
-     - 55
+     - 705
+     - 15
+     - 505
+     - 705
+     - 15
    * - ``cfg_rsp_*``
      - out
-     - 999
-     - -6
-     - 211
-     - 999
-     - -6
+     - 717
+     - 53
+     - 493
+     - 717
+     - 53
    * - ``res_credit``
      - in
-     - 926
-     - 106
-     - 284
-     - 926
-     - 106
+     - 354
+     - -18
+     - 856
+     - 354
+     - -18
    * - ``res_valid``, ``res_first``, ``res_data[*]``
      - out
-     - 1,298
-     - -137
-     - -88
-     - 1,298
-     - -137
+     - 593
+     - -35
+     - 617
+     - 593
+     - -35
    * - ``rst_n``
      - in
-     - 975
-     - 95
-     - 235
-     - 975
-     - 95
+     - 604
+     - 67
+     - 606
+     - 604
+     - 67
    * - ``scan_in[*]``
      - in
-     - 882
-     - -24
-     - 328
-     - 2,754
-     - -24
+     - 836
+     - -26
+     - 374
+     - 2,710
+     - -26
    * - ``scan_out[*]``
      - out
-     - 963
-     - 39
-     - 247
-     - 2,841
-     - 39
+     - 798
+     - 51
+     - 412
+     - 2,674
+     - 51
 
 .. End of the port budget table
 
