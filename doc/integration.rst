@@ -4,9 +4,10 @@ Integration notes
 Blackcap-RSP is delivered as one hardened block, ``rsp_top``, with its eight reassembly
 engines (``rsp_engine``) inside. The NIC carries two ports and places one block for each.
 This page gives what the chip must provide to the block and what it may rely on. Figures
-name the run that made them. The latest top is run rsp_top 10 (552.258 x 265.14 um), built
-on the square engine of run rsp_engine 09 (115.56 x 115.56 um); the views and most figures
-below were made on run rsp_top 09 and its engine of run rsp_engine 08, the earlier outline.
+name the run that made them. The latest top is run rsp_top 11 (552.258 x 265.14 um), built
+on the square engine of run rsp_engine 10 (115.56 x 115.56 um), which signs off on its own;
+some figures below were made on run rsp_top 09 and its engine of run rsp_engine 08, the
+earlier outline, and say so.
 The design is not signed off (Known misses below).
 
 Outline and pins
@@ -274,9 +275,9 @@ three and a half to four and a half minutes on three threads, and every check pa
 Known misses
 ------------
 
-The design is not signed off. These misses stand in signoff/pending and the README with the
-figures of run rsp_top 09 and, for the engine, run rsp_engine 08. The views are made from the
-best routed databases all the same.
+The top is not signed off. These misses stand in signoff/pending and the README with the
+figures of run rsp_top 11's second build, flat with the engines of run rsp_engine 10. The
+views are made from the best routed databases all the same.
 
 .. list-table::
    :header-rows: 1
@@ -284,32 +285,25 @@ best routed databases all the same.
    * - Miss
      - Figure
      - Limit
-   * - setup, flat across both levels at SS
-     - -528.9 ps, on the east strip's result paths after the ECO's whole reroute
+   * - hold at the top's input ports (sign-off ``slack``)
+     - -20.3 ps at FF on 79 paths, -23.5 ps at SS on 3 (``scan_in``, ``seg_in_data`` and
+       ``axi_phase`` into their first registers)
      - 0
    * - hold, flat across both levels
-     - -83.9 ps; the top alone reads -77.3 ps at FF on the engines' ``res_data`` into the
-       arbiter and -35.1 ps at SS on the register block's scan paths
+     - -11.0 ps at FF on 7 endpoints (setup met, +20.2 ps)
      - 0
-   * - slew and capacitance at SS (sign-off ``electrical``)
-     - 1,226 pins over the slew limit, worst 1.243 ns; one pin at 46.51 fF
-     - 0.32 ns, 46.08 fF
-   * - leaf clock slew at TT (sign-off ``clocks``)
-     - 59 pins over, worst 142.6 ps
+   * - slew at SS (sign-off ``electrical``)
+     - 31 pins over, worst 407.5 ps (2 at TT and FF)
+     - 320 ps
+   * - register clock slew at TT (sign-off ``clocks``)
+     - 2 pins over, worst 76.3 ps
      - 60 ps
    * - insertion, pin to any flop or SRAM at SS
-     - ``core_clk`` 857 ps, ``axi_clk`` 730 ps
+     - ``core_clk`` 633 ps, ``axi_clk`` 489 ps
      - 600 ps (700 behind the divider)
    * - skew across the hierarchy
-     - among registers 159 ps (SS) and 174 ps (FF), on boundary paths 268 ps and 277 ps
+     - among registers 114 ps (SS) and 54 ps (FF), on boundary paths 97 ps and 101 ps
      - 100 ps
-   * - spread of the nine tap arrivals
-     - 32.8 ps (SS), 28.7 ps (FF)
-     - 15 ps
-   * - hold buffers
-     - 16.61% of the top's cell area (engine 9.20%)
-     - under 10%
 
-Not run on run rsp_top 09: lvs and every sign-off check other than ``ir``, ``slack``,
-``clocks``, ``electrical``, ``grid``, ``macros`` and ``drc``, and the scan shift and
-four-state reset simulations.
+Tap spread (6.9 ps at SS), hold buffers (top 4.96%, engine 7.27%), drc on the windows drawn,
+lvs, routing and IR drop (1.68%) pass on that run.
