@@ -269,8 +269,10 @@ those references, for instance by the clock latencies above. No constraint file 
 limit of its own (``set_max_transition``), on clock paths or elsewhere, so the cell
 libraries' limits apply.
 
-On run rsp_top 09 with the engine of run rsp_engine 08, ``make handoff`` wrote the 15 files in
-three and a half to four and a half minutes on three threads, and every check passed.
+On run rsp_top 11's second build with the engine of run rsp_engine 10, ``make handoff`` (with
+``RSP_HANDOFF_BUILD`` empty, so that it built no stage first) wrote the 15 files in three
+minutes on three threads, and every check passed. Run rsp_top 09 took three and a half to
+four and a half minutes.
 
 Known misses
 ------------
