@@ -63,7 +63,7 @@ testbench figures come from the top's sign-off bench, which CI runs on every lan
 | engine and top testbenches, mutants | pass in CI; the two engine survivors of the mutant check are caught by the engine's probe run, which CI also runs (doc/verification.rst); the top checks round-robin fairness and each engine's order |
 | engine flow | run rsp_engine 10 routed and ECO'd; the whole sign-off command gives `SIGNOFF PASS` (runs/rsp_engine_10_sram_clock.rst) |
 | top flow | run rsp_top 11 built twice, the second time against the engine's outline view; handed off without its ECO (the incremental ECO did not route on the first build); sign-off: macros, routing, lvs, setup, ir and the function checks pass; hold at input ports, 31 slew misses and 2 register clock pins at TT fail (signoff/pending) |
-| four-state reset simulation, scan shift simulation | `make xcheck` passes on the synthesized netlists; the scan shift simulation passed through all 80 chains of run rsp_top 10's routed base with run rsp_engine 09's engines and was not run on run 11 |
+| four-state reset simulation, scan shift simulation | `make xcheck` passes on the synthesized netlists; the scan shift simulation passes through all 80 chains of run rsp_top 11's hand-off database with run rsp_engine 10's engines (`make scan-shift`'s top half, 633 s) |
 | flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run on run rsp_top 11's second build with run rsp_engine 10's engines: flat setup, tap spread, hold-buffer area, SLVT, chains and utilization pass; flat hold, insertion and skew miss (signoff/pending) |
 | hand-off views (`make handoff`) and acceptance records (`make acceptance`) | the acceptance record and the engine's port budgets were made from run rsp_top 11's second build (runs/rsp_top_11_acceptance.rst: tap spread, engine clock pins and boundary slack, no miss; constraints/rsp_engine.budget.sdc and the specification's budget table, which the budget check meets by construction on the same sessions); `make handoff` wrote all 15 views of run rsp_top 11's second build and run rsp_engine 10 (every check passed); no release is made |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
