@@ -100,12 +100,18 @@ export RSP_HTREE_LEG_SPAN = 150
 # column, 80 um from its strip's root instead of 290
 export RSP_HTREE_TOP_TAPS = centre
 # Clock wire estimates, in kohm and fF per um of Steiner length: the H-tree's nets on M6 (a
-# leg routed there in the clock-layer trial of run rsp_top 09) and the tree builder's nets
-# (fitted to the routed and extracted trial of run rsp_top 06)
+# leg routed there in the clock-layer trial of run rsp_top 09) and the tree builder's nets.
+# The tree builder's rate was fitted to run rsp_top 06, whose clock nets ran on M2 to M5, at
+# 0.048 and 0.184; since run 09 they route on M6 and M7. On run rsp_top 11's routed base that
+# rate put the top's registers 32 ps late at SS and 26 ps late at FF against extraction (mean
+# 569.0 against 536.8 ps, and 420.2 against 394.0 ps), while the taps agreed within 3 ps, and
+# the engines, padded against the estimate, came 55 ps after the top's registers at SS.
+# 0.020 and 0.15 read 538.6 and 391.2 ps on the same layout (interpolated between the rates
+# 0.016 and 0.024 at 0.15, which read 535.6 and 541.7 ps at SS and 387.7 and 394.6 ps at FF).
 export RSP_HTREE_WIRE_RES = 0.016
 export RSP_HTREE_WIRE_CAP = 0.15
-export RSP_CLOCK_WIRE_RES = 0.048
-export RSP_CLOCK_WIRE_CAP = 0.184
+export RSP_CLOCK_WIRE_RES = 0.020
+export RSP_CLOCK_WIRE_CAP = 0.15
 export PRE_CTS_TCL = $(RSP_TOP_FLOW)/pre_cts.tcl
 export RSP_TOP_HTREE_TCL = $(RSP_TOP_FLOW)/htree.tcl
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
@@ -117,6 +123,9 @@ export RSP_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 # buffers and about 3 ps more latency.
 export RSP_CTS_CLUSTER_SIZE = 18
 export RSP_CTS_CLUSTER_DIAMETER = 60
+# Leaf nets whose registers still span more than this (um, half perimeter) after the tree
+# builder are split in post_cts.tcl.
+export RSP_CTS_LEAF_SPAN = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RSP_TOP_FLOW)/post_cts.tcl
 # The engine's registers sit this far behind its clock pin at SS and at FF (mean of the

@@ -50,27 +50,13 @@ if {$route_mode eq "incremental"} {
 # RSP_TOP_ECO_LEAF_SPAN um (half perimeter) gets a second buffer of the leaf's own kind on
 # the same parent net, at the centre of the far half of its registers, which it then drives.
 # Both halves keep one buffer level, so the registers' depth in the tree is unchanged.
-set leaf_span [expr {$::env(RSP_TOP_ECO_LEAF_SPAN) * $dbu}]
-set split_count 0
 set split_nets {}
-foreach net [$block getNets] {
-  set sinks [eco_leaf_sinks $net]
-  if {[llength $sinks] < 4} {
-    continue
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $leaf_span} {
-    continue
-  }
-  set buffer [eco_split_leaf $net $sinks clk_leaf_split_$split_count]
+set split [eco_split_wide_leaves $::env(RSP_TOP_ECO_LEAF_SPAN) 4 clk_leaf_split 0]
+foreach pair $split {
+  lassign $pair net buffer
   lappend split_nets $net [[$buffer findITerm Y] getNet] [[$buffer findITerm A] getNet]
-  utl::info FLW 956 [format "Split clock leaf %s (%d registers over %.1f um) with %s." [$net getName] \
-    [llength $sinks] [expr {double($width + $height) / $dbu}] [$buffer getName]]
-  incr split_count
 }
+set split_count [llength $split]
 utl::info FLW 957 "$split_count clock leaf nets split."
 
 # Extracted parasitics. The resizer estimates every net that it changes from placement,

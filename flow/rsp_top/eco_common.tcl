@@ -155,7 +155,8 @@ proc eco_leaf_sinks {net} {
   }
   set sinks {}
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
+    # The tree builder's dummy loads (clkload*) stay on the leaf's own net.
+    if {[$iterm getIoType] ne "INPUT" || [string match clkload* [[$iterm getInst] getName]]} {
       continue
     }
     if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
@@ -208,6 +209,34 @@ proc eco_split_leaf {net sinks name} {
     $iterm connect $new_net
   }
   return $buffer
+}
+
+# Splits every clock leaf net whose registers (at least min_sinks) span more than span_um
+# (half perimeter) with eco_split_leaf. The new buffers are named prefix_N, N counting from
+# first. Returns each split net with its new buffer, as {net buffer} pairs.
+proc eco_split_wide_leaves {span_um min_sinks prefix first} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$span_um * $dbu}]
+  set split {}
+  foreach net [$block getNets] {
+    set sinks [eco_leaf_sinks $net]
+    if {[llength $sinks] < $min_sinks} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $limit} {
+      continue
+    }
+    set buffer [eco_split_leaf $net $sinks ${prefix}_[expr {$first + [llength $split]}]]
+    utl::info FLW 956 [format "Split clock leaf %s (%d registers over %.1f um) with %s." [$net getName] \
+      [llength $sinks] [expr {double($span) / $dbu}] [$buffer getName]]
+    lappend split [list $net $buffer]
+  }
+  return $split
 }
 
 # The flow's constraints for a session with one corner loaded: the tree stage's two hold

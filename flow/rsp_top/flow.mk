@@ -55,14 +55,18 @@ rsp_top-cts: rsp_top-routing-view
 # hold uncertainty). In run rsp_top 10 it took 10 to 32 minutes and left setup at +24.4 ps
 # and 13 slew misses, and the routed base then read -6.4 ps at sign-off and 380 slew misses;
 # run rsp_top 09, without it, reached detailed routing at -460.9 ps. Setup is therefore
-# repaired to 40 ps, above the 31 ps that run 10 lost from this estimate to extraction, and
-# slew with 20% of margin, as in the engine (flow/rsp_engine/pre_route.tcl).
+# repaired to 40 ps, above the 31 ps that run 10 lost from this estimate to extraction.
+# Slew is repaired with 35% of margin. With 20%, run rsp_top 11 left 31 pins over the limit
+# at SS after extraction (worst 407.5 ps), on long nets along the central channel and on
+# scan input ports: the extracted wire capacitance of those nets was 1.34 to 1.41 times the
+# global route's estimate (net18606: 52.2 against 37.1 fF), while over a sample of 937
+# nets the two agreed to a median ratio of 0.98 with a 99th percentile of 1.43.
 # RSP_TOP_GRT_REPAIR = 0 leaves the repair to the closing ECO, as runs rsp_top 08 and 09 did.
 # Hold into and out of axi_clk is then repaired one corner to a session, fast and then slow
 # (flow/rsp_top/hold_corner.tcl), since the two-corner session cannot time it.
 RSP_TOP_GRT_HOLD_MARGIN ?= 4
 RSP_TOP_GRT_SETUP_MARGIN ?= 40
-RSP_TOP_GRT_SLEW_MARGIN ?= 20
+RSP_TOP_GRT_SLEW_MARGIN ?= 35
 RSP_TOP_GRT_REPAIR ?= 1
 RSP_TOP_GRT_MARGINS = HOLD_SLACK_MARGIN=$(RSP_TOP_GRT_HOLD_MARGIN) \
   SETUP_SLACK_MARGIN=$(RSP_TOP_GRT_SETUP_MARGIN) SLEW_MARGIN=$(RSP_TOP_GRT_SLEW_MARGIN)

@@ -4,8 +4,8 @@
 # (axi_clk) takes the slow corner's latency up to its divider at the fast corner too, so the
 # flow's constraints leave hold into and out of axi_clk untimed (post_cts.tcl). This step
 # runs once with CORNERS=fast and once with CORNERS=slow on the stage's result. Each session
-# reads the constraints without those two exceptions, repairs hold on the global route's
-# parasitics, places the new cells, routes their nets globally and writes 5_1_grt.odb again.
+# reads the functional constraints again, without those two exceptions, repairs hold on the
+# global route's parasitics, places the new cells, routes their nets globally and writes 5_1_grt.odb again.
 # On run rsp_top 10, which had no such step, sign-off read hold of -30.6 ps at SS and
 # -29.0 ps at FF on the register block's paths into the configuration bridge.
 
@@ -22,13 +22,26 @@ read_db $results/5_1_grt.odb
 if {![grt::have_routes]} {
   utl::error FLW 964 "5_1_grt.odb holds no global routes."
 }
-eco_read_sdc_one_corner $results/5_1_grt.sdc $results/5_1_grt_hold_$corner.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
-set_propagated_clock [all_clocks]
 source $flow_dir/fastroute.tcl
-
 estimate_parasitics -global_routing
+
+# The functional constraints are read again here, on this corner's clock arrivals, so that the
+# port budgets refer to the register nearest this corner's mean, as sign-off's one-corner
+# sessions choose it. The stage's constraints (5_1_grt.sdc) keep the register chosen for both
+# corners at once by the tree stage. On run rsp_top 11 that register sat about 20 ps from
+# the mean at FF, and sign-off read hold of -20.3 ps (FF) and -23.5 ps (SS) on input ports
+# that this step had repaired against it. scan_en is left free for shift paths' hold repair,
+# as in post_cts.tcl.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+source $::env(RSP_TOP_FLOW_SDC)
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+foreach {key pin} [array get ::clock_arrival::chosen] {
+  utl::info FLW 968 "Hold step at $corner: port budgets of [lindex [split $key ,] 0] refer to [get_full_name $pin]."
+}
 report_eco "hold step at $corner, before repair"
 
 set masters [eco_masters]

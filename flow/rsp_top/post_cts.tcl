@@ -195,6 +195,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 htree_report "After the tree builder"
 stage_report "After the tree builder"
 
+# Clock leaf split. The tree builder clusters a gated branch's registers by count, and where
+# they lie scattered a leaf spans the strip: on run rsp_top 11 a leaf of the ack gate drove
+# 13 registers from y = 138 to 259 um, and its far registers saw a 76.3 ps clock edge at TT
+# against sign-off's 60. Each leaf net whose registers span more than RSP_CTS_LEAF_SPAN um
+# (half perimeter) gets a second buffer of its own kind on the same parent net, at the centre
+# of its far half (eco_common.tcl), and the halves are split again while they still span
+# more, at most three times. The registers keep their depth in the tree.
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/eco_common.tcl
+set split_count 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set split [eco_split_wide_leaves $::env(RSP_CTS_LEAF_SPAN) 2 clk_leaf_span $split_count]
+  incr split_count [llength $split]
+  if {[llength $split] == 0} {
+    break
+  }
+}
+utl::info FLW 967 "$split_count clock leaf nets split over $::env(RSP_CTS_LEAF_SPAN) um."
+detailed_placement
+
 # Branch padding. The big gated branches of the east strip are a level deeper than the
 # ungated registers and the west strip's gates, so pad buffers go ahead of every clock gate
 # and stand-in buffer whose registers arrive earlier, one for each pad delay, at the slow
