@@ -615,7 +615,11 @@ legs along the channel to a root buffer at the centre of each strip, and the tre
 builds the trees below those roots and below every clock gate, with at most 18 registers
 on a leaf. The east strip's result entries are tall and narrow, and leaves of 30 spanned up
 to 120 um there, which slowed the clock edge at their far registers past 60 ps (run
-rsp_top 10). The buffer that the tree
+rsp_top 10). A gated branch whose registers lie scattered still gets leaves that span the
+strip (one of the ack gate's leaves reached 137 um in run rsp_top 11), so every leaf whose
+registers span more than 60 um (half perimeter) gets a second buffer of its own kind at the
+centre of its far half, on the same parent net, and the halves are split again while they
+still span more. The registers keep their depth in the tree. The buffer that the tree
 builder puts at the root of each tree is taken out again, since the strip root or the gate
 already drives that net. The clock gates are ICGx4 cells, and every clock cell of the top (trunk, H-tree, taps,
 tree buffers and gates) is at the super-low threshold (SLVT), whose smaller delay shortens
@@ -624,7 +628,11 @@ no gate serves hang on one buffer per strip, which stands in for a gate's delay.
 strip's result-entry gates drive about 200 registers each and come out a level deeper
 than the rest, so pad buffers go ahead of the earlier gates, and every engine's clock pin
 gets the same number of pad buffers behind its tap until the engines' registers reach the
-top's mean arrival. The trunk,
+top's mean arrival. The padding rests on the tree stage's estimate of the top's clock wires,
+0.020 kohm and 0.15 fF per um of Steiner length for the tree builder's nets on M6 and M7,
+fitted to run rsp_top 11's routed and extracted top (the earlier rate, fitted to clock nets
+on M2 to M5, read the top's registers 32 ps late at SS, and the engines got two pad buffers
+too many). The trunk,
 the H-tree and the legs have a non-default rule of double spacing and wide wires (0.12 um
 on M4 and M5, 0.16 um on M6 and M7, widths that the technology's width table allows), and
 their buffers are not resized by the flow.

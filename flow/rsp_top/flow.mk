@@ -102,8 +102,12 @@ RSP_TOP_ECO_ROUTE ?= full
 # has (runs/rsp_top_09_touchup_trials.rst).
 RSP_TOP_ECO_TOUCHUP ?= 0
 # 1: the ECO (eco.tcl) repairs on the base's parasitics and routes the top again before the
-# touch-up; 0: the touch-up alone repairs the routed base and routes it along its guides
-RSP_TOP_ECO_ROUND1 ?= 1
+# touch-up; 0: the routed base goes on as it is (to the touch-up when that is on), which is
+# the default since run rsp_top 12. The repair now happens before detailed routing (global
+# route stage and its one-corner hold sessions), and the ECO's whole reroute had undone its
+# own repair in run rsp_top 09 (-528.9 ps after the reroute, +14.2 ps before it); runs
+# rsp_top 11 and 12 were handed off from their routed bases.
+RSP_TOP_ECO_ROUND1 ?= 0
 # The touch-up, when on, is part of the ECO's stage, and its script one of the stage's inputs.
 RSP_TOP_ECO_STAGE = +$(RSP_TOP_STAGE) eco --results $(RSP_TOP_ECO_RESULTS) \
   --reads $(addprefix $(RSP_TOP_RESULTS)/6_final.,odb sdc spef) \
