@@ -51,9 +51,9 @@ rsp_top-cts: rsp_top-routing-view
 	+$(RSP_TOP_STAGE) cts "$(RSP_TOP_ORFS) do-cts"
 
 # The global-route stage repairs slew, setup and hold on its own parasitics before detailed
-# routing, with hold aimed 4 ps above the constraints (which carry the specification's 10 ps
-# hold uncertainty). In run rsp_top 10 it took 10 to 32 minutes and left setup at +24.4 ps
-# and 13 slew misses, and the routed base then read -6.4 ps at sign-off and 380 slew misses;
+# routing, with hold aimed above the constraints (which carry the specification's 10 ps
+# hold uncertainty) by the margin below. In run rsp_top 10 it took 10 to 32 minutes and left
+# setup at +24.4 ps and 13 slew misses, and the routed base then read -6.4 ps at sign-off and 380 slew misses;
 # run rsp_top 09, without it, reached detailed routing at -460.9 ps. Setup is therefore
 # repaired to 40 ps, above the 31 ps that run 10 lost from this estimate to extraction.
 # Slew is repaired with 35% of margin. With 20%, run rsp_top 11 left 31 pins over the limit
@@ -64,12 +64,19 @@ rsp_top-cts: rsp_top-routing-view
 # RSP_TOP_GRT_REPAIR = 0 leaves the repair to the closing ECO, as runs rsp_top 08 and 09 did.
 # Hold into and out of axi_clk is then repaired one corner to a session, fast and then slow
 # (flow/rsp_top/hold_corner.tcl), since the two-corner session cannot time it.
-RSP_TOP_GRT_HOLD_MARGIN ?= 4
+# Hold is repaired to 25 ps: with the H-tree's rule lifted from the estimate (fastroute.tcl),
+# run rsp_top 12's global route still read the worst engine-to-arbiter path's clocks 22.4 ps
+# kinder than extraction, since the east leg (htree_leg_east_1 to htree_strip_east) routes
+# slower than its estimate (88.1 against 46.9 ps at SS).
+RSP_TOP_GRT_HOLD_MARGIN ?= 25
 RSP_TOP_GRT_SETUP_MARGIN ?= 40
 RSP_TOP_GRT_SLEW_MARGIN ?= 35
+# Wires longer than this (um) are buffered by the same repair (flow/rsp_top/fastroute.tcl).
+RSP_TOP_GRT_MAX_WIRE ?= 120
 RSP_TOP_GRT_REPAIR ?= 1
 RSP_TOP_GRT_MARGINS = HOLD_SLACK_MARGIN=$(RSP_TOP_GRT_HOLD_MARGIN) \
-  SETUP_SLACK_MARGIN=$(RSP_TOP_GRT_SETUP_MARGIN) SLEW_MARGIN=$(RSP_TOP_GRT_SLEW_MARGIN)
+  SETUP_SLACK_MARGIN=$(RSP_TOP_GRT_SETUP_MARGIN) SLEW_MARGIN=$(RSP_TOP_GRT_SLEW_MARGIN) \
+  RSP_TOP_GRT_MAX_WIRE=$(RSP_TOP_GRT_MAX_WIRE)
 rsp_top-grt: rsp_top-routing-view
 	+$(RSP_TOP_STAGE) grt --script $(CURDIR)/flow/rsp_top/hold_corner.tcl \
 	  $(CURDIR)/flow/rsp_top/eco_common.tcl -- \
