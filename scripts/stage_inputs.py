@@ -412,6 +412,20 @@ def changes(stamp, manifest, paths):
     return reasons
 
 
+def drop_own_results(manifest, stamp, reads, paths):
+    """A file that the stage wrote itself is none of its inputs, unless it also reads it as a
+    result of an earlier stage. The flow's defaults name some such files (synthesis writes
+    clock_period.txt, which SDC_FILE_CLOCK_PERIOD names): missing at the first run, they would
+    count as new inputs at the second and redo the stage and every stage after it."""
+    if stamp is None:
+        return
+    own = set(stamp.get("results", [])) - {paths.short(path) for path in reads}
+    for name in own & set(manifest["files"]):
+        del manifest["files"][name]
+        manifest["origins"].pop(name, None)
+    manifest["digest"] = manifest_digest(manifest)
+
+
 def read_stamp(path):
     if not os.path.exists(path):
         return None
@@ -570,6 +584,7 @@ def run(arguments, environ=None, out=sys.stdout):
 
     stamp_path = os.path.join(results_dir, f"{arguments.stage}.stamp")
     stamp = read_stamp(stamp_path)
+    drop_own_results(manifest, stamp, reads, paths)
     reasons = changes(stamp, manifest, paths)
     for earlier, name in stale_sources(work_home, manifest, stamp_path, paths):
         print(f"{label}: note: {earlier} is out of date ({name} changed); this stage is checked "

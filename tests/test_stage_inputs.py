@@ -36,6 +36,7 @@ VARIABLES = textwrap.dedent("""\
     FOOTPRINT_TCL: {stages: [floorplan]}
     PLACE_DENSITY: {stages: [floorplan, place]}
     ADDITIONAL_LEFS: {description: every stage}
+    SDC_FILE_CLOCK_PERIOD: {stages: [synth]}
 """)
 
 
@@ -83,6 +84,8 @@ def values_file(base, root):
         "VERILOG_FILES": f"{root}/rtl/top.sv", "SDC_FILE": f"{root}/flow/top/flow.sdc",
         "FOOTPRINT_TCL": f"{root}/flow/top/floorplan.tcl", "TOP_FLOW": f"{root}/flow/top",
         "PLACE_DENSITY": "0.60", "TOP_MARGIN": "10", "ADDITIONAL_LEFS": f"{base}/pdk/cells.lef",
+        # A file that the flow's defaults name and that synthesis itself writes
+        "SDC_FILE_CLOCK_PERIOD": f"{results}/clock_period.txt",
     }
     path = f"{root}/values.json"
     write(path, json.dumps(values))
@@ -92,7 +95,7 @@ def values_file(base, root):
 def stage(base, root, name, environ=None):
     """Runs one stage whose command counts its runs and writes its results."""
     values, results = values_file(base, root)
-    outputs = {"synth": "1_synth.odb 1_synth.sdc", "floorplan": "2_floorplan.odb 2_floorplan.sdc"}[name]
+    outputs = {"synth": "1_synth.odb 1_synth.sdc clock_period.txt", "floorplan": "2_floorplan.odb 2_floorplan.sdc"}[name]
     command = (f"mkdir -p {results} && echo {name} >> {base}/runs.txt && "
                f"for file in {outputs}; do date +%N > {results}/$file; done")
     arguments = stage_inputs.parse([
