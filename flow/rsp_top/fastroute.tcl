@@ -6,6 +6,39 @@
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.05
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# M6 along the central channel is kept half free of signals. The H-tree's horizontal legs run
+# there on M6 at the rule's width and double spacing, and where the global router had filled
+# the rest of those M6 tracks with signals the detailed router took the legs off their guides:
+# in run rsp_top 12 clk_split_east and clk_leg_east_1 ran 115 and 112 um on M2, the east taps
+# came 24 ps after the west ones (tap spread 27.8 ps at SS, 6.9 in run 11) and the east strip's
+# registers 40 ps after the tree stage's estimate.
+proc rsp_central_channel {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set south_top [$die yMin]
+  set north_bottom [$die yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {[$box yMax] <= $middle} {
+        set south_top [expr {max($south_top, [$box yMax])}]
+      } elseif {[$box yMin] >= $middle} {
+        set north_bottom [expr {min($north_bottom, [$box yMin])}]
+      }
+    }
+  }
+  if {$south_top == [$die yMin] || $north_bottom == [$die yMax]} {
+    utl::error FLW 969 "No central channel between two rows of engines was found."
+  }
+  return [lmap value [list [$die xMin] $south_top [$die xMax] $north_bottom] {
+    expr {double($value) / $dbu}
+  }]
+}
+set_global_routing_region_adjustment [rsp_central_channel] -layer M6 -adjustment 0.5
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # The stage's hold repair can reach the resizer's buffer limit (RSZ-0060), as it does at the
