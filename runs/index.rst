@@ -255,6 +255,18 @@ is the global router's, and area is the standard-cell area without macros.
      - 0 (router); drc pass
      - 3,622.9 (sign-off)
      - :doc:`rsp_engine_10_sram_clock`
+   * - rsp_top 12
+     - top
+     - 667d0c0
+     - per-corner port budgets, leaf split at 60 um, refitted clock wire rate, slew margin
+       35%; from synthesis to hand-off without ECO; whole sign-off, flat scripts
+     - +30.3 (sign-off); +30.4 flat
+     - 0
+     - -28.4 at FF, engine 2 into the arbiter (sign-off); -43.7 flat
+     - 0
+     - 1 (router, M3 spacing at engine 7); sign-off drc passes, routing fails on it
+     - 6,139.1 (sign-off)
+     - :doc:`rsp_top_12_budgets_and_leaves`
    * - rsp_top 11
      - top
      - 31f3156 to 630b5b2; second build from 9163c4b
