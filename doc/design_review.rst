@@ -260,7 +260,49 @@ the plan or the flow.
        a first register behind extra padding (the divider's phase register, 67 ps later at
        FF) misses hold from its port.
      - medium
-     - Open. The flow's constraints keep the reference register that the tree stage chose,
-       while sign-off picks the one nearest the mean on the final layout at each corner; the
-       one-corner hold sessions can read the constraints again on the current tree.
-     - Run rsp_top 11's sign-off slack (84 paths at FF)
+     - The flow's constraints kept the reference register that the tree stage chose for both
+       corners at once, while sign-off picks the one nearest the mean at each corner. The
+       one-corner hold sessions at global route now read the functional constraints again on
+       their own corner's arrivals.
+     - Run rsp_top 11's sign-off slack (84 paths at FF); run rsp_top 12's sign-off: no
+       input-port hold miss
+   * - The tree stage's clock wire rate was fitted to clock nets on M2 to M5 and kept after
+       they moved to M6 and M7, so it read the top's registers about 30 ps late and the
+       engines were padded two pad buffers too many (insertion 633 ps, skew 114 ps).
+     - medium
+     - The rate is fitted again to a routed and extracted top (0.020 kohm and 0.15 fF per
+       um).
+     - Run rsp_top 12: one pad per engine, flat insertion 594 ps and spread 88 ps at SS
+   * - The tree builder's leaves on a gated branch with scattered registers span the strip
+       (137 um), and the far registers' clock edge breaks 60 ps at TT.
+     - medium
+     - Leaves over 60 um are split at the tree stage, each half on a buffer of the leaf's
+       kind at the same depth.
+     - Run rsp_top 12: 59 leaves split, sign-off clocks passes
+   * - The global route's parasitic estimate scales the H-tree's resistance by its wide rule,
+       which the sign-off extraction does not, so the repair at global route sees the top's
+       clock up to 130 ps early at FF and passes hold paths that sign-off fails.
+     - high
+     - The rule is lifted while the estimate runs (flow/rsp_top/fastroute.tcl); hold is
+       repaired there to 25 ps for the remaining 22 ps.
+     - Probe on run rsp_top 12's global route (engine pin 216 against 213 ps extracted);
+       run rsp_top 13
+   * - The detailed router takes the H-tree's legs off their M6 guides onto M2 where the global
+       router has filled M6 along the central channel, and the taps and the strip roots come
+       late by 24 to 40 ps.
+     - high
+     - M6 over the central channel is kept half free of signals at global route.
+     - Run rsp_top 12 (DEF: 115 and 112 um of M2 on two east legs; tap spread 27.8 ps);
+       run rsp_top 13
+   * - Long wires (136 to 200 um) meet the slew limit on the global route's estimate and
+       miss it by up to 45 ps after extraction.
+     - medium
+     - The global route's slew repair buffers every wire longer than 120 um.
+     - Run rsp_top 12 (17 pins over); run rsp_top 13
+   * - A file that a stage writes itself and that a flow default names (synthesis's
+       clock_period.txt) counted as a new input at the next make, which redid the stage and
+       removed every later stage's results.
+     - high
+     - Such a file is no input of its own stage (scripts/stage_inputs.py).
+     - tests/test_stage_inputs.py (five cases failed before the fix); make -n of the engine's
+       synthesis on a fresh build folder reads up to date after the fix
