@@ -635,7 +635,11 @@ on M2 to M5, read the top's registers 32 ps late at SS, and the engines got two 
 too many). The trunk,
 the H-tree and the legs have a non-default rule of double spacing and wide wires (0.12 um
 on M4 and M5, 0.16 um on M6 and M7, widths that the technology's width table allows), and
-their buffers are not resized by the flow.
+their buffers are not resized by the flow. Global routing keeps half of M6 over the central
+channel free of signals, so that the detailed router can lay the horizontal legs at the
+rule's width and spacing along their M6 guides; where M6 was full it took two east legs onto
+M2 (run rsp_top 12). The sign-off extraction gives the wide wires no lower resistance than
+default ones, so the global route's estimate, which would, reads the H-tree without its rule.
 
 Inside the engine the tree builder builds the register tree from ``clk`` with BUFx12 cells
 at SLVT. The SRAMs stay off it while it is built, since it would give them a macro tree of
