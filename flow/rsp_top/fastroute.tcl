@@ -56,13 +56,14 @@ if {[info commands ::repair_timing_helper_stock] eq ""} {
   }
 }
 
-# The stage's slew repair also buffers every wire longer than RSP_TOP_GRT_MAX_WIRE um. On run
-# rsp_top 12 the repair with 35% of slew margin left 17 pins over the limit after extraction,
-# all at the far end of long wires: two-pin nets of 180 to 200 um between repair buffers along
-# the central channel and the scan inputs' 136 um drops from the north edge to their input
-# buffers in the channel, which the estimate read at 180 to 194 ps and extraction at 330 to
-# 365 ps.
-if {[info commands ::repair_design_helper_stock] eq "" && [info exists ::env(RSP_TOP_GRT_MAX_WIRE)]} {
+# With RSP_TOP_GRT_MAX_WIRE set (um), the stage's slew repair also buffers every longer wire.
+# On run rsp_top 12 the repair with 35% of slew margin left 17 pins over the limit after
+# extraction, all at the far end of long wires: two-pin nets of 180 to 200 um between repair
+# buffers along the central channel and the scan inputs' 136 um drops from the north edge to
+# their input buffers in the channel, which the estimate read at 180 to 194 ps and extraction
+# at 330 to 365 ps. At 120 um the repair had not finished after 38 minutes (run rsp_top 13's
+# first global route, stopped at 29,000 of 36,400 nets), so it is off by default.
+if {[info commands ::repair_design_helper_stock] eq "" && [env_var_exists_and_non_empty RSP_TOP_GRT_MAX_WIRE]} {
   rename ::repair_design_helper ::repair_design_helper_stock
   proc ::repair_design_helper {} {
     set arguments [list -verbose -max_wire_length $::env(RSP_TOP_GRT_MAX_WIRE)]

@@ -71,8 +71,9 @@ rsp_top-cts: rsp_top-routing-view
 RSP_TOP_GRT_HOLD_MARGIN ?= 25
 RSP_TOP_GRT_SETUP_MARGIN ?= 40
 RSP_TOP_GRT_SLEW_MARGIN ?= 35
-# Wires longer than this (um) are buffered by the same repair (flow/rsp_top/fastroute.tcl).
-RSP_TOP_GRT_MAX_WIRE ?= 120
+# Wires longer than this (um) are buffered by the same repair (flow/rsp_top/fastroute.tcl);
+# empty: no such limit, the default since 120 um did not finish in run rsp_top 13's trial.
+RSP_TOP_GRT_MAX_WIRE ?=
 RSP_TOP_GRT_REPAIR ?= 1
 RSP_TOP_GRT_MARGINS = HOLD_SLACK_MARGIN=$(RSP_TOP_GRT_HOLD_MARGIN) \
   SETUP_SLACK_MARGIN=$(RSP_TOP_GRT_SETUP_MARGIN) SLEW_MARGIN=$(RSP_TOP_GRT_SLEW_MARGIN) \
