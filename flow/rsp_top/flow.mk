@@ -64,11 +64,14 @@ rsp_top-cts: rsp_top-routing-view
 # RSP_TOP_GRT_REPAIR = 0 leaves the repair to the closing ECO, as runs rsp_top 08 and 09 did.
 # Hold into and out of axi_clk is then repaired one corner to a session, fast and then slow
 # (flow/rsp_top/hold_corner.tcl), since the two-corner session cannot time it.
-# Hold is repaired to 25 ps: with the H-tree's rule lifted from the estimate (fastroute.tcl),
+# Hold is repaired to 8 ps. With the H-tree's rule lifted from the estimate (fastroute.tcl),
 # run rsp_top 12's global route still read the worst engine-to-arbiter path's clocks 22.4 ps
-# kinder than extraction, since the east leg (htree_leg_east_1 to htree_strip_east) routes
-# slower than its estimate (88.1 against 46.9 ps at SS).
-RSP_TOP_GRT_HOLD_MARGIN ?= 25
+# kinder than extraction, because its east legs were routed on M2; the channel's M6 is now
+# kept free for them (fastroute.tcl), which removes that cause rather than covering it. A
+# margin of 25 ps found 12,742 endpoints under it, mostly scan paths, and would have cost
+# far more than the 10% hold-buffer limit (run rsp_top 13's second global route, stopped).
+# 8 ps covers run 12's remaining misses at TT and in shift mode (1.4 and 1.8 ps).
+RSP_TOP_GRT_HOLD_MARGIN ?= 8
 RSP_TOP_GRT_SETUP_MARGIN ?= 40
 RSP_TOP_GRT_SLEW_MARGIN ?= 35
 # Wires longer than this (um) are buffered by the same repair (flow/rsp_top/fastroute.tcl);
