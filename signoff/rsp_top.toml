@@ -2,10 +2,15 @@ include = "signoff/rsp_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The hand-off database of the flow's variant base is eco; a trial variant's is VARIANT_eco
+# (signoff run ... -D handoff=r13_eco).
+[vars]
+handoff = "eco"
+
 [files]
 synth = "build/rsp_top/results/asap7/rsp_top/base/1_2_yosys.v"
-odb = "build/rsp_top/results/asap7/rsp_top/eco/6_final.odb"
-gds = "build/rsp_top/results/asap7/rsp_top/eco/6_final.gds"
+odb = "build/rsp_top/results/asap7/rsp_top/$handoff/6_final.odb"
+gds = "build/rsp_top/results/asap7/rsp_top/$handoff/6_final.gds"
 
 # Ports that the specification gives no budget (axi_phase, scan), and the drivers and loads
 # of all ports

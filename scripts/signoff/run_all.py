@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 import tomllib
@@ -15,8 +16,13 @@ LEVELS = ["rsp_engine", "rsp_top"]
 
 def odb_of(level):
     with open(os.path.join(ROOT, "signoff", f"{level}.toml"), "rb") as config:
-        files = tomllib.load(config)["files"]
-    return files["odb"], files["synth"]
+        settings = tomllib.load(config)
+    names = settings.get("vars", {})
+
+    def expand(path):
+        return re.sub(r"\$(\w+)", lambda match: names[match.group(1)], path)
+
+    return expand(settings["files"]["odb"]), expand(settings["files"]["synth"])
 
 
 def pending_keys():
