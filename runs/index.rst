@@ -255,6 +255,18 @@ is the global router's, and area is the standard-cell area without macros.
      - 0 (router); drc pass
      - 3,622.9 (sign-off)
      - :doc:`rsp_engine_10_sram_clock`
+   * - rsp_top 13
+     - top
+     - a22c402, on run 12's tree stage
+     - H-tree read without its rule at global route, central channel's M6 half free, hold
+       margin 8 ps; global route to hand-off without ECO; whole sign-off, flat scripts
+     - +50.4 (sign-off); +29.9 flat
+     - 0
+     - met in func mode; -1.1 at FF in shift mode, one input port (sign-off); -1.6 flat
+     - 0
+     - 0 (router); sign-off drc and routing pass
+     - 6,094.5 (sign-off)
+     - :doc:`rsp_top_13_htree_routes`
    * - rsp_top 12
      - top
      - 667d0c0
