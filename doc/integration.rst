@@ -278,8 +278,9 @@ Known misses
 ------------
 
 The top is not signed off. These misses stand in signoff/pending and the README with the
-figures of run rsp_top 11's second build, flat with the engines of run rsp_engine 10. The
-views are made from the best routed databases all the same.
+figures of run rsp_top 13's hand-off database, flat with the engines of run rsp_engine 10.
+The delivered views (below) were last made from run rsp_top 11's second build and have not
+been made again from run 13.
 
 .. list-table::
    :header-rows: 1
@@ -287,25 +288,20 @@ views are made from the best routed databases all the same.
    * - Miss
      - Figure
      - Limit
-   * - hold at the top's input ports (sign-off ``slack``)
-     - -20.3 ps at FF on 79 paths, -23.5 ps at SS on 3 (``scan_in``, ``seg_in_data`` and
-       ``axi_phase`` into their first registers)
+   * - hold in shift mode at FF (sign-off ``slack``)
+     - -1.1 ps on one input-port path (``s_axi_wdata[11]`` into the register block); func
+       mode meets hold at every corner
      - 0
-   * - hold, flat across both levels
-     - -11.0 ps at FF on 7 endpoints (setup met, +20.2 ps)
+   * - hold, flat across both levels, shift mode at FF
+     - -1.6 ps on one endpoint (setup met, +29.9 ps; func hold met, +0.1 ps)
      - 0
    * - slew at SS (sign-off ``electrical``)
-     - 31 pins over, worst 407.5 ps (2 at TT and FF)
+     - 13 pins over, worst 351.2 ps (2 at TT), the first buffers of ``scan_in`` ports
      - 320 ps
-   * - register clock slew at TT (sign-off ``clocks``)
-     - 2 pins over, worst 76.3 ps
-     - 60 ps
-   * - insertion, pin to any flop or SRAM at SS
-     - ``core_clk`` 633 ps, ``axi_clk`` 489 ps
-     - 600 ps (700 behind the divider)
-   * - skew across the hierarchy
-     - among registers 114 ps (SS) and 54 ps (FF), on boundary paths 97 ps and 101 ps
+   * - skew on boundary paths (engine 2's results into the arbiter)
+     - 128 ps (SS) and 113 ps (FF); among registers 85 ps and 55 ps, within the limit
      - 100 ps
 
-Tap spread (6.9 ps at SS), hold buffers (top 4.96%, engine 7.27%), drc on the windows drawn,
-lvs, routing and IR drop (1.68%) pass on that run.
+Insertion (``core_clk`` 582 ps, ``axi_clk`` 481 ps at SS), tap spread (12.9 ps at SS),
+register clock slew at TT, hold buffers (top 3.37%, engine 7.27%), drc, lvs, routing and IR
+drop (1.68%) pass on that run.

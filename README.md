@@ -9,49 +9,52 @@ identical reassembly engines (`rsp_engine`, six 256x64 SRAMs each), hardened as 
 partition, under a shared top (`rsp_top`) with the dispatcher, the output arbiter and an
 AXI4-Lite register block.
 
-![Routed top, run rsp_top 11](runs/images/rsp_top_11_small.png)
+![Routed top, run rsp_top 13](runs/images/rsp_top_13_small.png)
 
-The routed top of run rsp_top 11: eight square engines in two rows of four, row 1 mirrored,
+The routed top of run rsp_top 13: eight square engines in two rows of four, row 1 mirrored,
 the dispatcher and register block in the west strip, the output arbiter in the east strip,
-552.3 x 265.1 um (2.08:1). runs/images/rsp_top_11_route.png is the larger picture.
+552.3 x 265.1 um (2.08:1). runs/images/rsp_top_13_route.png is the larger picture.
 
-**The top is not signed off; the engine is.** Run rsp_engine 10 (commits 7d42d2d to
-5817154) gave each SRAM group a clock driver of its own, and its ECO'd engine passes the
-whole sign-off command (`SIGNOFF PASS`, setup +33.5 ps, hold +3.4 ps, 7.3% hold buffers;
-runs/rsp_engine_10_sram_clock.rst). Run rsp_top 11 (commits 31f3156 to 9163c4b) keeps the
-top's grid off the engines, repairs hold into and out of axi_clk one corner to a session at
-global route, uses leaf clusters of 18 registers, and was built against the engine's view
-with obstructions over its whole outline. On its hand-off database (the routed base; the
-closing ECO did not route in its incremental mode) the sign-off command passes macros,
-routing, lvs, setup, ir and the function checks, and misses hold on input-port paths
-(-23.5 ps at SS, -20.3 ps at FF), 31 slew limits and 2 register clock pins at TT. Flat
-timing meets setup (+20.2 ps) and misses hold by 11.0 ps at FF; insertion (633 ps) and
-skew (114 ps, boundary paths 101 ps) miss (runs/rsp_top_11_grid_and_hold.rst).
+**The top is not signed off; the engine is. No release has been made.** Run rsp_engine 10's
+ECO'd engine passes the whole sign-off command (`SIGNOFF PASS`, setup +33.5 ps, hold
++3.4 ps, 7.3% hold buffers; runs/rsp_engine_10_sram_clock.rst), and a clean checkout
+(commit 19d7fa0) rebuilt it with the same DEF, netlist, LEF and Liberty views. Runs
+rsp_top 12 and 13 (commits 667d0c0 to a22c402) fixed run 11's input-port hold, clock-pin
+slew and insertion at their causes, read the H-tree at global route as sign-off's
+extraction reads it, and kept the H-tree's legs on M6. On run 13's hand-off database (its
+routed base, no ECO) the sign-off command passes drc, routing, lvs, ir, clocks, setup
+(+50.4 ps) and func hold at every corner, and leaves open one shift-mode input-port hold
+path (-1.1 ps at FF), 13 scan-input slew pins and the aspect-ratio goal, which it cannot
+judge. Flat timing meets setup (+29.9 ps) and func hold, and misses one shift-mode path by
+1.6 ps; insertion (582 ps), tap spread (12.9 ps) and skew (85 ps) pass, boundary paths
+(128 ps) miss (runs/rsp_top_13_htree_routes.rst).
 
 ## Targets and results
 
 Figures come from the runs named, on the commits given in runs/index.rst. The engine's
 figures are of run rsp_engine 10's ECO'd engine (whole sign-off, `SIGNOFF PASS`). The top's
-figures are of the hand-off database of run rsp_top 11's second build, read by the sign-off
-command and by the project's flat scripts with the eight engines of run rsp_engine 10. The
+figures are of the hand-off database of run rsp_top 13 (commit a22c402's flow on run
+rsp_top 12's tree stage), read by the sign-off command and by the project's flat scripts
+with the eight engines of run rsp_engine 10; runs/signoff.csv is recorded from it. The
 testbench figures come from the top's sign-off bench, which CI runs on every landing.
 "Engine" figures are of the partition alone.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
-| 800 MHz, setup met flat at SS | engine alone +33.5 ps (run rsp_engine 10, sign-off); top met (sign-off; run 10: -6.4 ps); flat +20.2 ps (run rsp_top 10: -93.4 ps) | sign-off slack; scripts/signoff/flat_timing.py |
-| hold met flat at FF | engine alone +3.4 ps (run rsp_engine 10, sign-off); top -20.3 ps at FF and -23.5 ps at SS on paths from input ports into their first registers (sign-off; run 10: -29.0 and -30.6 ps, register block into the bridge); flat -11.0 ps at FF on 7 endpoints (run rsp_top 10: -30.6 ps) | as above |
-| insertion at most 600 ps (700 behind the divider) | flat: core_clk 633 ps, axi_clk 489 ps at SS (run rsp_top 10: 623 and 489 ps) | scripts/signoff/clock_insertion.py |
-| skew at most 100 ps across the hierarchy | flat core_clk spread 114 ps at SS and 54 ps at FF, boundary paths 97 ps (SS) and 101 ps (FF) (run rsp_top 10: 106, 69, 119 and 115 ps) | scripts/signoff/clock_skew.py |
-| tap arrivals within 15 ps | extracted 6.9 ps (SS), 6.2 ps (FF) (run rsp_top 10: 8.4 and 7.5 ps) | scripts/signoff/tap_spread.py |
-| hold buffers under 10% of cell area | engine 7.27%, top 4.96% (run rsp_top 10: 6.52% and 3.83%) | scripts/signoff/hold_buffers.py |
-| SLVT at most 35% of cells | engine 20.1%, top 9.0% | scripts/signoff/slvt_share.py |
-| static IR drop at most 3% (engine share 1.0%) | top 1.68% (VSS; run rsp_top 10, whose grid crossed the engines: 0.58%), engine 0.25% (run rsp_engine 10) | sign-off ir |
+| 800 MHz, setup met flat at SS | engine alone +33.5 ps (run rsp_engine 10, sign-off); top +50.4 ps (sign-off); flat +29.9 ps (run rsp_top 12: +30.4 ps) | sign-off slack; scripts/signoff/flat_timing.py |
+| hold met flat at FF | engine alone +3.4 ps (run rsp_engine 10, sign-off); top met in func mode at every corner (+3.7 ps at FF), -1.1 ps at FF in shift mode on one input-port path (sign-off; run rsp_top 12: -28.4 ps on 634 engine-to-arbiter paths); flat +0.1 ps at FF in func mode, -1.6 ps on one endpoint in shift mode (run rsp_top 12: -43.7 ps) | as above |
+| insertion at most 600 ps (700 behind the divider) | flat: core_clk 582 ps, axi_clk 481 ps at SS (run rsp_top 11: 633 ps) | scripts/signoff/clock_insertion.py |
+| skew at most 100 ps across the hierarchy | flat core_clk spread 85 ps at SS and 55 ps at FF; boundary paths 128 ps (SS) and 113 ps (FF), a miss (run rsp_top 12: 164 and 146 ps) | scripts/signoff/clock_skew.py |
+| tap arrivals within 15 ps | extracted 12.9 ps (SS), 10.7 ps (FF) (run rsp_top 12, with two legs on M2: 27.8 and 27.0 ps) | scripts/signoff/tap_spread.py |
+| hold buffers under 10% of cell area | engine 7.27%, top 3.37% | scripts/signoff/hold_buffers.py |
+| SLVT at most 35% of cells | engine 20.1%, top 9.4% | scripts/signoff/slvt_share.py |
+| static IR drop at most 3% (engine share 1.0%) | top 1.68% (VSS), engine 0.25% (run rsp_engine 10) | sign-off ir |
 | no scan chain over 800 flops | engine 8 chains of 520; top 80 chains of 189 to 611, 16 of them the top's own | scripts/signoff/scan_chains.py |
 | outline: engine at most 13,400 um2, top at most 150,000 um2 and 1.8 to 2.2:1, channels at most 12 um | engine 13,354 um2; top 146,426 um2, 2.08:1, channels 10.008 and 11.976 um | sign-off size and goals (die area); scripts/check_floorplan.py (ratio and channels) |
 | 800 M segments/s | 800 (all eight engines); trains of eight 800; random indices 652 | top testbench, workload and trains runs |
 | segment-in to ACK-out at most 20 cycles | 18 | top testbench, workload run |
 | engine utilization 54% at start | 54.1% at synthesis, 59.8% routed | scripts/signoff/utilization.py |
+| slew within the library's limits (320 ps at SS) | engine met; top 13 pins over at SS (worst 351.2 ps), all scan inputs' first buffers (run rsp_top 12: 17) | sign-off electrical |
 
 ## Status
 
@@ -62,10 +65,11 @@ testbench figures come from the top's sign-off bench, which CI runs on every lan
 | RTL of both levels, `RANGE_SLOTS` = 5 | frozen from commit ca3bd7d; the outlines drawn again without an RTL change (engine 115.56 x 115.56 um, top 552.258 x 265.14 um) |
 | engine and top testbenches, mutants | pass in CI; the two engine survivors of the mutant check are caught by the engine's probe run, which CI also runs (doc/verification.rst); the top checks round-robin fairness and each engine's order |
 | engine flow | run rsp_engine 10 routed and ECO'd; the whole sign-off command gives `SIGNOFF PASS` (runs/rsp_engine_10_sram_clock.rst) |
-| top flow | run rsp_top 11 built twice, the second time against the engine's outline view; handed off without its ECO (the incremental ECO did not route on the first build); sign-off: macros, routing, lvs, setup, ir and the function checks pass; hold at input ports, 31 slew misses and 2 register clock pins at TT fail (signoff/pending) |
-| four-state reset simulation, scan shift simulation | `make xcheck` passes on the synthesized netlists; the scan shift simulation passes through all 80 chains of run rsp_top 11's hand-off database with run rsp_engine 10's engines (`make scan-shift`'s top half, 633 s) |
-| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run on run rsp_top 11's second build with run rsp_engine 10's engines: flat setup, tap spread, hold-buffer area, SLVT, chains and utilization pass; flat hold, insertion and skew miss (signoff/pending) |
-| hand-off views (`make handoff`) and acceptance records (`make acceptance`) | the acceptance record and the engine's port budgets were made from run rsp_top 11's second build (runs/rsp_top_11_acceptance.rst: tap spread, engine clock pins and boundary slack, no miss; constraints/rsp_engine.budget.sdc and the specification's budget table, which the budget check meets by construction on the same sessions); `make handoff` wrote all 15 views of run rsp_top 11's second build and run rsp_engine 10 (every check passed); no release is made |
+| top flow | run rsp_top 13 (global route to hand-off on run 12's tree stage), handed off without ECO (the ECO's reroute is off by default); sign-off: drc, routing, lvs, ir, clocks, setup and func hold pass; one shift-mode hold path, 13 slew pins and the aspect-ratio goal are open (signoff/pending). The default flow of HEAD has not been run from synthesis in one go |
+| four-state reset simulation, scan shift simulation | `make xcheck` passes on the synthesized netlists; the scan shift simulation passed through all 80 chains of run rsp_top 11's hand-off database (`make scan-shift`'s top half, 633 s); it was not run on runs 12 and 13 |
+| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run on run rsp_top 13 with run rsp_engine 10's engines: insertion, tap spread, spread across the hierarchy, hold-buffer area, SLVT, chains and utilization pass; flat hold misses one shift-mode endpoint by 1.6 ps and the boundary paths' skew misses (signoff/pending) |
+| hand-off views (`make handoff`) and acceptance records (`make acceptance`) | made from run rsp_top 11's second build and run rsp_engine 10 (runs/rsp_top_11_acceptance.rst, constraints/rsp_engine.budget.sdc and the specification's budget table; 15 views, every check passed); not made again for runs 12 and 13 |
+| release 1.0 | not made. A clean checkout rebuilt the engine (87 minutes, identical views) and its second make redid nothing once a stage-stamp fault was fixed (commit 19d7fa0); the top was not built there, and `signoff run --release` did not run |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
 
 ## Documents
