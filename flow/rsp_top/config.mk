@@ -17,6 +17,7 @@ export SDC_FILE = $(RSP_TOP_FLOW)/flow.sdc
 # The flow unsets SDC_FILE before the hooks of later stages run.
 export RSP_TOP_FLOW_SDC = $(RSP_TOP_FLOW)/flow.sdc
 export RSP_TOP_FUNC_SDC = $(RSP_PROJECT)/constraints/rsp_top.func.sdc
+export RSP_TOP_SHIFT_SDC = $(RSP_PROJECT)/constraints/rsp_top.shift.sdc
 
 # Synthesis
 # The units keep their hierarchy, so that their cells carry the unit's name and the floorplan
@@ -84,7 +85,10 @@ export SCAN_NO_TAIL = u_core_reset_sync.first_stage* u_axi_reset_sync.first_stag
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RSP_PROJECT)/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(RSP_TOP_FLOW)/pins.tcl
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(RSP_TOP_FLOW)/check_constraints.tcl
+export POST_GLOBAL_PLACE_TCL = $(RSP_TOP_FLOW)/global_placed.tcl
+# Input port buffers farther than this (um) from their pins are moved halfway to their loads
+# (port_buffers.tcl). A port wire of 20 um on M3 has about 0.7 kOhm.
+export RSP_TOP_PORT_BUFFER_REACH = 20
 export POST_RESIZE_TCL = $(RSP_TOP_FLOW)/repair_timing.tcl
 export PRE_DETAIL_PLACE_TCL = $(RSP_TOP_FLOW)/legalize_strips.tcl
 export POST_DETAIL_PLACE_TCL = $(RSP_TOP_FLOW)/placed.tcl

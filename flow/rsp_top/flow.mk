@@ -63,7 +63,8 @@ rsp_top-cts: rsp_top-routing-view
 # nets the two agreed to a median ratio of 0.98 with a 99th percentile of 1.43.
 # RSP_TOP_GRT_REPAIR = 0 leaves the repair to the closing ECO, as runs rsp_top 08 and 09 did.
 # Hold into and out of axi_clk is then repaired one corner to a session, fast and then slow
-# (flow/rsp_top/hold_corner.tcl), since the two-corner session cannot time it.
+# (flow/rsp_top/hold_corner.tcl), since the two-corner session cannot time it, and at last
+# the input ports in shift mode at FF.
 # Hold is repaired to 8 ps. With the H-tree's rule lifted from the estimate (fastroute.tcl),
 # run rsp_top 12's global route still read the worst engine-to-arbiter path's clocks 22.4 ps
 # kinder than extraction, because its east legs were routed on M2; the channel's M6 is now
@@ -72,6 +73,9 @@ rsp_top-cts: rsp_top-routing-view
 # far more than the 10% hold-buffer limit (run rsp_top 13's second global route, stopped).
 # 8 ps covers run 12's remaining misses at TT and in shift mode (1.4 and 1.8 ps).
 RSP_TOP_GRT_HOLD_MARGIN ?= 8
+# The shift-mode session at FF repairs input ports against arrivals earlier by this much
+# (ps). On run rsp_top 13's global route, 15 ps found 7 endpoints and cost 4 buffers.
+RSP_TOP_SHIFT_PORT_HOLD_MARGIN ?= 15
 RSP_TOP_GRT_SETUP_MARGIN ?= 40
 RSP_TOP_GRT_SLEW_MARGIN ?= 35
 # Wires longer than this (um) are buffered by the same repair (flow/rsp_top/fastroute.tcl);
@@ -86,10 +90,15 @@ rsp_top-grt: rsp_top-routing-view
 	  $(CURDIR)/flow/rsp_top/eco_common.tcl -- \
 	  "$(RSP_TOP_ORFS) $(RSP_TOP_GRT_MARGINS) \
 	    SKIP_INCREMENTAL_REPAIR=$(if $(filter 0,$(RSP_TOP_GRT_REPAIR)),1,0) do-5_1_grt" \
-	  "$(RSP_TOP_ORFS) $(RSP_TOP_GRT_MARGINS) CORNERS=fast RSP_TOP_HOLD_CORNER=fast run \
+	  "$(RSP_TOP_ORFS) $(RSP_TOP_GRT_MARGINS) CORNERS=fast RSP_TOP_HOLD_CORNER=fast \
+	    RSP_TOP_HOLD_MODE=func run \
 	    RUN_SCRIPT=$(CURDIR)/flow/rsp_top/hold_corner.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_fast" \
-	  "$(RSP_TOP_ORFS) $(RSP_TOP_GRT_MARGINS) CORNERS=slow RSP_TOP_HOLD_CORNER=slow run \
-	    RUN_SCRIPT=$(CURDIR)/flow/rsp_top/hold_corner.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_slow"
+	  "$(RSP_TOP_ORFS) $(RSP_TOP_GRT_MARGINS) CORNERS=slow RSP_TOP_HOLD_CORNER=slow \
+	    RSP_TOP_HOLD_MODE=func run \
+	    RUN_SCRIPT=$(CURDIR)/flow/rsp_top/hold_corner.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_slow" \
+	  "$(RSP_TOP_ORFS) $(RSP_TOP_GRT_MARGINS) CORNERS=fast RSP_TOP_HOLD_CORNER=fast \
+	    RSP_TOP_HOLD_MODE=shift RSP_TOP_SHIFT_PORT_HOLD_MARGIN=$(RSP_TOP_SHIFT_PORT_HOLD_MARGIN) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/rsp_top/hold_corner.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_shift_fast"
 
 rsp_top-route: rsp_top-routing-view
 	+$(RSP_TOP_STAGE) route "$(RSP_TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"

@@ -3,9 +3,10 @@
 # The global-route stage repairs with both corners loaded, and there the divided clock
 # (axi_clk) takes the slow corner's latency up to its divider at the fast corner too, so the
 # flow's constraints leave hold into and out of axi_clk untimed (post_cts.tcl). This step
-# runs once with CORNERS=fast and once with CORNERS=slow on the stage's result. Each session
-# reads the functional constraints again, without those two exceptions, repairs hold on the
-# global route's parasitics, places the new cells, routes their nets globally and writes 5_1_grt.odb again.
+# runs on the stage's result once per corner and mode (RSP_TOP_HOLD_CORNER, RSP_TOP_HOLD_MODE).
+# Each session reads its mode's constraints again, without those two exceptions, repairs hold
+# on the global route's parasitics, places the new cells, routes their nets globally and
+# writes 5_1_grt.odb again.
 # On run rsp_top 10, which had no such step, sign-off read hold of -30.6 ps at SS and
 # -29.0 ps at FF on the register block's paths into the configuration bridge.
 
@@ -16,6 +17,10 @@ source $flow_dir/eco_common.tcl
 set corner $::env(RSP_TOP_HOLD_CORNER)
 if {$::env(CORNERS) ne $corner || $corner ni {slow fast}} {
   utl::error FLW 963 "The hold step for '$corner' needs CORNERS=$corner, not '$::env(CORNERS)'."
+}
+set mode $::env(RSP_TOP_HOLD_MODE)
+if {$mode ni {func shift}} {
+  utl::error FLW 996 "The hold step's mode must be func or shift, not '$mode'."
 }
 set results $::env(RESULTS_DIR)
 read_db $results/5_1_grt.odb
@@ -34,15 +39,31 @@ estimate_parasitics -global_routing
 # the mean at FF, and sign-off read hold of -20.3 ps (FF) and -23.5 ps (SS) on input ports
 # that this step had repaired against it. scan_en is left free for shift paths' hold repair,
 # as in post_cts.tcl.
+#
+# The shift session reads the shift-mode constraints instead. Their port budgets refer to
+# shift_clk, whose mean spans every register, and the AXI registers are clocked by it too, so
+# AXI input paths that the functional sessions leave above the margin can miss there (run
+# rsp_top 13: -1.1 ps at FF on s_axi_wdata[11]).
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-source $::env(RSP_TOP_FLOW_SDC)
-set_false_path -setup -from [get_ports scan_en]
+if {$mode eq "shift"} {
+  source $::env(RSP_TOP_SHIFT_SDC)
+
+  # Input ports arrive earlier by this margin. On run rsp_top 13 this session's estimate read
+  # s_axi_wdata[11] at +10.4 ps, and sign-off at -1.1 ps.
+  set early [expr {-$::env(RSP_TOP_SHIFT_PORT_HOLD_MARGIN)}]
+  set timed_inputs [get_ports {scan_in[*] seg_in_valid seg_in_data[*] dlv_out_ready ack_out_ready
+    axi_phase s_axi_*}]
+  set_input_delay {*}$outside -min $early [get_ports $timed_inputs -filter "direction == input"]
+} else {
+  source $::env(RSP_TOP_FLOW_SDC)
+  set_false_path -setup -from [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 foreach {key pin} [array get ::clock_arrival::chosen] {
-  utl::info FLW 968 "Hold step at $corner: port budgets of [lindex [split $key ,] 0] refer to [get_full_name $pin]."
+  utl::info FLW 968 "Hold step at $corner ($mode): port budgets of [lindex [split $key ,] 0] refer to [get_full_name $pin]."
 }
-report_eco "hold step at $corner, before repair"
+report_eco "hold step at $corner ($mode), before repair"
 
 set masters [eco_masters]
 global_route -start_incremental
@@ -51,11 +72,11 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -verbose
 set changed [eco_changed $masters]
-utl::info FLW 965 "Hold step at $corner changed [llength $changed] cells."
+utl::info FLW 965 "Hold step at $corner ($mode) changed [llength $changed] cells."
 eco_place $changed
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_$corner.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_${mode}_$corner.rpt
 estimate_parasitics -global_routing
-report_eco "hold step at $corner, after repair"
+report_eco "hold step at $corner ($mode), after repair"
 
 # The stage's constraints stay as they were, with both exceptions, for the two-corner
 # stages that follow.
