@@ -142,6 +142,12 @@ export RSP_ENGINE_TREE_LATEST = 301
 export RSP_PAD_BUFFER = BUFx4_ASAP7_75t_L
 # Delay of one pad buffer at SS, ps
 export RSP_PAD_DELAY = 24
+# The arbiter's beat registers capture the engines' result registers, which sit about 234 ps
+# behind the engine's clock pin at SS (run rsp_top 13, flat), 24 ps ahead of the engine's
+# mean register. Without pads their branches arrive 2 to 10 ps ahead of the top's mean, so
+# they are left unpadded. A pad made them 17 ps later than the top's latest branch, and
+# engine 2's result paths into them set the boundary skew (128 ps flat in run 13).
+export RSP_TOP_UNPADDED_BRANCHES = u_out_arbiter/g_engine*u_beat_gate.u_icg
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 

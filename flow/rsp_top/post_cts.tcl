@@ -217,30 +217,84 @@ detailed_placement
 
 # Branch padding. The big gated branches of the east strip are a level deeper than the
 # ungated registers and the west strip's gates, so pad buffers go ahead of every clock gate
-# and stand-in buffer whose registers arrive earlier, one for each pad delay, at the slow
-# corner.
+# and stand-in buffer whose registers arrive earlier than the latest branch at the slow
+# corner. The pads go in a round at a time, one more on each branch still over half a pad
+# delay early, and a pad stays only where the branch's measured arrival comes nearer the
+# latest. A pad adds 20 to 30 ps, depending on what it drives: on run rsp_top 12, one pad
+# ahead of engine 2's and 3's beat gates, 12.9 ps early by the nominal delay, made them
+# 17 ps late, and their registers then set the boundary skew (128 ps flat in run 13).
+# Branches named by RSP_TOP_UNPADDED_BRANCHES get no pads at all (config.mk).
+proc branch_output {root} {
+  set gated [string match ICG* [[$root getMaster] getName]]
+  return [list [$root findITerm [expr {$gated ? "CLK" : "A"}]] [$root getName]/[expr {$gated ? "GCLK" : "Y"}]]
+}
 set pad_master [[ord::get_db] findMaster $::env(RSP_PAD_BUFFER)]
 set branches [branch_arrivals]
 set latest [tcl::mathfunc::max {*}[dict values $branches]]
-set padded 0
-dict for {name arrival} $branches {
-  set count [expr {int(round(($latest - $arrival) / $::env(RSP_PAD_DELAY)))}]
-  set root [$block findInst $name]
-  set pin [expr {[string match ICG* [[$root getMaster] getName]] ? [$root findITerm CLK] : [$root findITerm A]}]
-  lassign [$root getLocation] root_x root_y
-  for {set index 0} {$index < $count} {incr index} {
-    set net [$pin getNet]
-    $pin disconnect
-    set output [htree_buffer htree_branch_pad_${padded} $pad_master \
-      [expr {double($root_x) / $dbu - 0.54 * ($index + 1)}] [expr {double($root_y) / $dbu}] $net]
-    $pin connect $output
-    [$block findInst htree_branch_pad_${padded}] setDoNotTouch 1
-    incr padded
+set early [dict map {name arrival} $branches {expr {$latest - $arrival}}]
+foreach pattern $::env(RSP_TOP_UNPADDED_BRANCHES) {
+  dict for {name error} $early {
+    if {[string match $pattern $name]} {
+      dict set early $name 0
+    }
   }
 }
-clock_parasitics
-utl::info FLW 931 [format "%d pad buffers ahead of %d branches, the latest at %.1f ps at SS." \
-  $padded [dict size $branches] $latest]
+set pad_counts [dict map {name arrival} $branches {expr 0}]
+set padded 0
+set removed 0
+while {1} {
+  set before [dict create]
+  dict for {name error} $early {
+    if {$error > $::env(RSP_PAD_DELAY) / 2.0} {
+      dict set before $name [htree_arrival [lindex [branch_output [$block findInst $name]] 1] slow]
+    }
+  }
+  set added {}
+  dict for {name arrival} $before {
+    set root [$block findInst $name]
+    set pin [lindex [branch_output $root] 0]
+    lassign [$root getLocation] root_x root_y
+    set net [$pin getNet]
+    $pin disconnect
+    set index [dict get $pad_counts $name]
+    set pad_net [htree_buffer htree_branch_pad_${padded} $pad_master \
+      [expr {double($root_x) / $dbu - 0.54 * ($index + 1)}] [expr {double($root_y) / $dbu}] $net]
+    $pin connect $pad_net
+    lappend added [list $name $pin $net [$block findInst htree_branch_pad_${padded}] $pad_net $arrival]
+    incr padded
+  }
+  if {![llength $added]} {
+    break
+  }
+  clock_parasitics
+  set undone 0
+  foreach entry $added {
+    lassign $entry name pin net pad pad_net before
+    set error [dict get $early $name]
+    set next [expr {$error - ([htree_arrival [lindex [branch_output [$block findInst $name]] 1] slow] - $before)}]
+    if {abs($next) >= abs($error)} {
+      # This pad made the branch no nearer: take it out again.
+      $pin disconnect
+      $pin connect $net
+      set ::htree_cells [lsearch -all -inline -not -exact $::htree_cells $pad]
+      set ::htree_nets [lsearch -all -inline -not -exact $::htree_nets $pad_net]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      dict set early $name 0
+      incr removed
+      incr undone
+    } else {
+      $pad setDoNotTouch 1
+      dict set early $name $next
+      dict incr pad_counts $name
+    }
+  }
+  if {$undone} {
+    clock_parasitics
+  }
+}
+utl::info FLW 931 [format "%d pad buffers ahead of %d branches, the latest at %.1f ps at SS; %d more were tried and taken out." \
+  [expr {$padded - $removed}] [dict size $branches] $latest $removed]
 htree_report "After branch padding"
 
 # Padding. The engines' registers sit a tree latency behind their taps and the top's a
