@@ -283,8 +283,9 @@ the plan or the flow.
        which the sign-off extraction does not, so the repair at global route sees the top's
        clock up to 130 ps early at FF and passes hold paths that sign-off fails.
      - high
-     - The rule is lifted while the estimate runs (flow/rsp_top/fastroute.tcl); hold is
-       repaired there to 25 ps for the remaining 22 ps.
+     - The rule is lifted while the estimate runs (flow/rsp_top/fastroute.tcl), and hold is
+       repaired there to 8 ps. A margin of 25 ps found 12,742 endpoints under it and was
+       stopped.
      - Probe on run rsp_top 12's global route (engine pin 216 against 213 ps extracted);
        run rsp_top 13
    * - The detailed router takes the H-tree's legs off their M6 guides onto M2 where the global
@@ -297,8 +298,34 @@ the plan or the flow.
    * - Long wires (136 to 200 um) meet the slew limit on the global route's estimate and
        miss it by up to 45 ps after extraction.
      - medium
-     - The global route's slew repair buffers every wire longer than 120 um.
-     - Run rsp_top 12 (17 pins over); run rsp_top 13
+     - The global route's slew repair works to a 35% margin. A limit of 120 um on wire
+       length in that repair had not finished after 38 minutes and was stopped.
+     - Run rsp_top 12 (17 pins over); run rsp_top 13 (13 pins over, every one a scan
+       input's port wire, next row)
+   * - An input port's buffer lands beside its loads, so the port alone drives the wire
+       from its pin. The scan inputs' wires ran 125 um on M3 down a plain channel, read 182
+       to 188 ps of slew on the flow's estimate and 341 to 351 ps after extraction, and no
+       repair can split a wire that a port drives.
+     - medium
+     - A port buffer more than 20 um from its pin is moved halfway between the pin and its
+       loads after global placement (flow/rsp_top/port_buffers.tcl).
+     - Probe on run rsp_top 12's placement (69 ps at the buffer's input, 92 ps at the
+       engine's scan pin, on the placement estimate); run rsp_top 14
+   * - The flow repairs hold on the functional constraints only, so the shift-mode port
+       budgets, which refer to ``shift_clk``'s mean over every register, are never repaired.
+     - low
+     - A third one-corner hold session at global route reads the shift-mode constraints at
+       FF, with the input ports 15 ps earlier than their budgets (flow/rsp_top/hold_corner.tcl).
+     - Run rsp_top 13 (-1.1 ps at FF on ``s_axi_wdata[11]``, which the session's estimate
+       read at +10.4 ps); probe on its global route (7 endpoints, 4 buffers); run rsp_top 14
+   * - Branch pads went in by the nominal pad delay, rounded, and a pad adds 20 to 30 ps,
+       so a branch 13 ps early came out 17 ps late. Engine 2's and 3's beat registers, which
+       capture the engines' result registers, were padded so, and set the boundary skew.
+     - medium
+     - Pads go in a round at a time and stay only where the measured arrival comes nearer.
+       The beat gates get no pads (flow/rsp_top/post_cts.tcl).
+     - Tree-stage trial on run rsp_top 12's placement (beat registers 2 to 10 ps ahead of
+       the top's mean at SS, against 20 ps behind); run rsp_top 14
    * - A file that a stage writes itself and that a flow default names (synthesis's
        clock_period.txt) counted as a new input at the next make, which redid the stage and
        removed every later stage's results.

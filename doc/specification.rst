@@ -574,6 +574,14 @@ ACK descriptors leave on the east edge, the AXI4-Lite pins sit at the west end o
 edge, and ``clk`` sits at the south-west corner with the resets and ``axi_phase`` beside it.
 Scan ports are on the north edge.
 
+An input port's buffer that timing-driven placement puts more than 20 um from its pin is
+moved halfway between the pin and its loads. The scan inputs' loads are the engines' scan
+pins in the central channel, about 136 um below the north edge, and with the buffer beside
+its loads the port alone drove a wire that ran 125 um down a plain channel on M3. That wire
+read 341 to 351 ps of slew at SS after extraction against a 320 ps limit, while the flow's
+estimate read 182 to 188 ps, and no repair can split a wire that a port drives (run
+rsp_top 13). Halfway, each of the two wires is about 68 um.
+
 The top routes signals up to M7, and only M6 and M7 over the engines. The result buses of
 columns 0 to 2 cross the engines east of them on M6, three links of 211 bits, about 630,
 over column 3. The busiest M6 crossing is over column 0, where the segment, configuration
@@ -626,9 +634,16 @@ tree buffers and gates) is at the super-low threshold (SLVT), whose smaller dela
 insertion and shrinks the share of it that OCV takes. The registers that
 no gate serves hang on one buffer per strip, which stands in for a gate's delay. The east
 strip's result-entry gates drive about 200 registers each and come out a level deeper
-than the rest, so pad buffers go ahead of the earlier gates, and every engine's clock pin
-gets the same number of pad buffers behind its tap until the engines' registers reach the
-top's mean arrival. The padding rests on the tree stage's estimate of the top's clock wires,
+than the rest, so pad buffers go ahead of the earlier gates. A pad adds 20 to 30 ps,
+depending on what it drives, so the pads go in a round at a time, and a pad stays only
+where the branch's measured arrival at SS comes nearer the latest branch. The arbiter's
+beat gates get no pads. Their registers capture the engines' result registers, which sit
+about 234 ps behind the engine's clock pin at SS, 24 ps ahead of the engine's mean
+register, and without pads the beat registers arrive 2 to 10 ps ahead of the top's mean.
+In run rsp_top 12 one pad made engine 2's and 3's beat registers 17 ps later than the
+latest branch, and engine 2's result paths into them set the boundary skew (128 ps flat in
+run rsp_top 13). Every engine's clock pin then gets the same number of pad buffers behind
+its tap until the engines' registers reach the top's mean arrival. The padding rests on the tree stage's estimate of the top's clock wires,
 0.020 kohm and 0.15 fF per um of Steiner length for the tree builder's nets on M6 and M7,
 fitted to run rsp_top 11's routed and extracted top (the earlier rate, fitted to clock nets
 on M2 to M5, read the top's registers 32 ps late at SS, and the engines got two pad buffers

@@ -260,7 +260,11 @@ the early and the late arrival, which removes the derates.
    * - ``clock_skew_hierarchy``
      - ``clock_skew.py``
      - Spread of those arrivals for each clock over both levels, and the worst skew
-       between launch and capture on register paths across the boundary, 100 ps
+       between launch and capture on register paths across the boundary, 100 ps. The
+       path skew is the timer's own figure, which includes the clock uncertainty and, on
+       hold paths, counts the reconvergence credit against the path (launch at 485.4 ps,
+       capture at 576.0 ps, 10 ps uncertainty and 21.7 ps of credit gave -122.4 ps on
+       run rsp_top 13), so it reads about 30 ps above the plain arrival difference there
    * - ``tap_spread``
      - ``tap_spread.py``
      - Output arrivals of ``htree_tap_0`` to ``htree_tap_8``, 15 ps. Tap ``N`` must drive
