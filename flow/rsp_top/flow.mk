@@ -73,8 +73,9 @@ rsp_top-cts: rsp_top-routing-view
 # far more than the 10% hold-buffer limit (run rsp_top 13's second global route, stopped).
 # 8 ps covers run 12's remaining misses at TT and in shift mode (1.4 and 1.8 ps).
 RSP_TOP_GRT_HOLD_MARGIN ?= 8
-# The shift-mode session at FF repairs input ports against arrivals earlier by this much
-# (ps). On run rsp_top 13's global route, 15 ps found 7 endpoints and cost 4 buffers.
+# The shift-mode session at FF leaves scan_en free and repairs the AXI inputs against
+# arrivals earlier by this much (ps). On run rsp_top 13's global route it found 69 endpoints
+# under the hold margin and added 47 buffers.
 RSP_TOP_SHIFT_PORT_HOLD_MARGIN ?= 15
 RSP_TOP_GRT_SETUP_MARGIN ?= 40
 RSP_TOP_GRT_SLEW_MARGIN ?= 35

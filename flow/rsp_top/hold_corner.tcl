@@ -40,21 +40,24 @@ estimate_parasitics -global_routing
 # that this step had repaired against it. scan_en is left free for shift paths' hold repair,
 # as in post_cts.tcl.
 #
-# The shift session reads the shift-mode constraints instead. Their port budgets refer to
-# shift_clk, whose mean spans every register, and the AXI registers are clocked by it too, so
-# AXI input paths that the functional sessions leave above the margin can miss there (run
-# rsp_top 13: -1.1 ps at FF on s_axi_wdata[11]).
+# The shift session reads the shift-mode constraints instead, with scan_en left free. With
+# scan_en held at 1 this timer drops the hold checks at the scan flops' D pins, which
+# sign-off's timer keeps: on run rsp_top 13 it found no path to the register block's
+# cmd_window[11], which sign-off read at -1.1 ps at FF from s_axi_wdata[11], and with
+# scan_en free this session's estimate reads it at +3.7 ps. The AXI inputs' budgets refer to
+# axi_clk's mean in functional mode and to shift_clk's in shift mode, so their hold differs
+# between the modes, and they arrive earlier here by a margin for the estimate's gap to
+# sign-off (4.8 ps on that path). The other inputs refer to nearly the same registers' mean
+# in both modes, and the ready inputs among them are tight on setup in functional mode,
+# which this session cannot see (run rsp_top 14 lost 25 ps of setup on dlv_out_ready when
+# every input had the margin).
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 if {$mode eq "shift"} {
   source $::env(RSP_TOP_SHIFT_SDC)
-
-  # Input ports arrive earlier by this margin. On run rsp_top 13 this session's estimate read
-  # s_axi_wdata[11] at +10.4 ps, and sign-off at -1.1 ps.
+  unset_case_analysis [get_ports scan_en]
   set early [expr {-$::env(RSP_TOP_SHIFT_PORT_HOLD_MARGIN)}]
-  set timed_inputs [get_ports {scan_in[*] seg_in_valid seg_in_data[*] dlv_out_ready ack_out_ready
-    axi_phase s_axi_*}]
-  set_input_delay {*}$outside -min $early [get_ports $timed_inputs -filter "direction == input"]
+  set_input_delay {*}$outside -min $early [get_ports s_axi_* -filter "direction == input"]
 } else {
   source $::env(RSP_TOP_FLOW_SDC)
   set_false_path -setup -from [get_ports scan_en]
@@ -67,6 +70,14 @@ report_eco "hold step at $corner ($mode), before repair"
 
 set masters [eco_masters]
 global_route -start_incremental
+
+# The stage's slew repair meets the limit on its own estimate, and the incremental route
+# and legal placement after it can still lengthen a net: on run rsp_top 14 a buffer 120 um
+# from the beat gate of engine 1 then read 399 ps at SS. The slow session repairs slew once
+# more, with the stage's margin.
+if {$corner eq "slow" && $mode eq "func"} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+}
 # The same margins as the stage's own repair (flow.mk, rsp_top-grt). Setup is only
 # protected in the slow session, the one that reads setup as sign-off does.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
