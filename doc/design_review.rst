@@ -313,11 +313,15 @@ the plan or the flow.
        engine's scan pin, on the placement estimate); run rsp_top 14
    * - The flow repairs hold on the functional constraints only, so the shift-mode port
        budgets, which refer to ``shift_clk``'s mean over every register, are never repaired.
+       With ``scan_en`` held at 1 the flow's timer also drops the hold checks at the scan
+       flops' D pins, which sign-off's timer keeps.
      - low
      - A third one-corner hold session at global route reads the shift-mode constraints at
-       FF, with the input ports 15 ps earlier than their budgets (flow/rsp_top/hold_corner.tcl).
-     - Run rsp_top 13 (-1.1 ps at FF on ``s_axi_wdata[11]``, which the session's estimate
-       read at +10.4 ps); probe on its global route (7 endpoints, 4 buffers); run rsp_top 14
+       FF with ``scan_en`` left free, and the AXI inputs 15 ps earlier than their budgets
+       (flow/rsp_top/hold_corner.tcl).
+     - Run rsp_top 13 (-1.1 ps at FF on ``s_axi_wdata[11]``; with ``scan_en`` at 1 the
+       session found no path to that register, with it free +3.7 ps); probe on run 13's
+       global route (69 endpoints, 47 buffers)
    * - Branch pads went in by the nominal pad delay, rounded, and a pad adds 20 to 30 ps,
        so a branch 13 ps early came out 17 ps late. Engine 2's and 3's beat registers, which
        capture the engines' result registers, were padded so, and set the boundary skew.
