@@ -267,6 +267,19 @@ is the global router's, and area is the standard-cell area without macros.
      - 0 (router); sign-off drc and routing pass
      - 6,094.5 (sign-off)
      - :doc:`rsp_top_13_htree_routes`
+   * - rsp_top 14
+     - top
+     - 31e85df and 115c16d
+     - input port buffers halfway to their loads, branch pads by measured arrival and none
+       on the beat gates, shift-mode hold session; synthesis to hand-off; whole sign-off,
+       flat scripts
+     - +42.1 (sign-off); +17.1 flat
+     - 0
+     - +1.5 in func mode; -4.9 at FF in shift mode, 6 endpoints (sign-off); -4.3 flat
+     - 0 (12 extra iterations)
+     - 0 (router); sign-off drc and routing pass
+     - 6,184.2 (sign-off)
+     - :doc:`rsp_top_14_ports_and_pads`
    * - rsp_top 12
      - top
      - 667d0c0
