@@ -310,7 +310,11 @@ the plan or the flow.
      - A port buffer more than 20 um from its pin is moved halfway between the pin and its
        loads after global placement (flow/rsp_top/port_buffers.tcl).
      - Probe on run rsp_top 12's placement (69 ps at the buffer's input, 92 ps at the
-       engine's scan pin, on the placement estimate); run rsp_top 14
+       engine's scan pin, on the placement estimate); run rsp_top 14: no scan input over the
+       limit, but the buffers stand eight to a vertical channel, and the H-tree's root took
+       a detour over engines 4 and 5 in the global route (flat insertion 624 ps, tap spread
+       15.1 ps), which a global-route probe with the buffers back beside their loads did not
+       show. Open
    * - The flow repairs hold on the functional constraints only, so the shift-mode port
        budgets, which refer to ``shift_clk``'s mean over every register, are never repaired.
        With ``scan_en`` held at 1 the flow's timer also drops the hold checks at the scan
@@ -329,7 +333,9 @@ the plan or the flow.
      - Pads go in a round at a time and stay only where the measured arrival comes nearer.
        The beat gates get no pads (flow/rsp_top/post_cts.tcl).
      - Tree-stage trial on run rsp_top 12's placement (beat registers 2 to 10 ps ahead of
-       the top's mean at SS, against 20 ps behind); run rsp_top 14
+       the top's mean at SS, against 20 ps behind); run rsp_top 14: boundary skew 123 ps
+       (SS) and 116 ps (FF), now on engine 6, where the 5% derating over about 740 ps of
+       uncommon clock path alone parts launch and capture by about 37 ps. Open
    * - A file that a stage writes itself and that a flow default names (synthesis's
        clock_period.txt) counted as a new input at the next make, which redid the stage and
        removed every later stage's results.
