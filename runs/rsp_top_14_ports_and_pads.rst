@@ -61,11 +61,13 @@ stages 98.6 and 88.8 um, run 13: 25.3 and 13.8 um), already in the global route'
 the west half of ``clk_root`` runs on M6 at y = 188 um over engines 4 and 5, where run 13's
 ran at y = 146 um. Every tap came about 35 ps later than in run 13, so flat insertion rose to
 624 ps and the tap spread to 15.1 ps at SS. The global router needed 12 extra iterations
-against run 13's 6. A global-route probe on this run's tree stage, run without the flow's
-stage script (so not the same router settings), put the scan-input buffers back beside their
-loads: ``clk_root`` then ran straight at y = 148 um and the router needed 10 extra
-iterations, against more than 32 with the buffers where this run had them. The eight
-buffers to a channel are the likeliest cause; this was not traced further.
+against run 13's 6. Two global-route probes on this run's tree stage, run with a script of
+their own rather than the stage's (so not the same router settings), compared the
+scan-input buffers where this run placed them with the buffers put back beside their loads:
+the router needed 40 extra iterations against 10, and in both ``clk_root`` ran straight
+(at y = 141 and 148 um). The probes therefore show more congestion from the buffers' new
+place, eight to a vertical channel, but did not reproduce the detour, whose cause was not
+found.
 
 Results
 -------
