@@ -373,7 +373,7 @@ the final run. Until then the engine is signed off against the planned budgets a
 
 .. Port budget table, written by scripts/acceptance/port_budgets.py up to its end mark
 
-The figures below come from the flat timing of run rsp_top 11 (commit 9163c4b) and are to be
+The figures below come from the flat timing of run rsp_top 15 (commit e4ee431) and are to be
 generated again from the final run. "Left to the engine" is what a functional path keeps inside
 the engine of the 1,250 ps period, less 40 ps of setup uncertainty, after the -max budget.
 
@@ -389,67 +389,67 @@ the engine of the 1,250 ps period, less 40 ps of setup uncertainty, after the -m
      - shift -min
    * - ``seg_valid``, ``seg_data[*]``, ``seg_discard``
      - in
-     - 682
-     - 3
-     - 528
-     - 682
-     - 3
+     - 691
+     - -7
+     - 519
+     - 691
+     - -7
    * - ``seg_credit``
      - out
-     - 569
-     - 14
-     - 641
-     - 569
-     - 14
+     - 568
+     - 63
+     - 642
+     - 568
+     - 63
    * - ``cfg_req_*``
      - in
-     - 705
-     - 15
-     - 505
-     - 705
-     - 15
+     - 712
+     - 9
+     - 498
+     - 712
+     - 9
    * - ``cfg_rsp_*``
      - out
-     - 717
-     - 53
-     - 493
-     - 717
-     - 53
+     - 802
+     - 62
+     - 408
+     - 802
+     - 62
    * - ``res_credit``
      - in
-     - 354
-     - -18
-     - 856
-     - 354
-     - -18
+     - 351
+     - -6
+     - 859
+     - 351
+     - -6
    * - ``res_valid``, ``res_first``, ``res_data[*]``
      - out
-     - 593
-     - -35
-     - 617
-     - 593
-     - -35
+     - 530
+     - -48
+     - 680
+     - 530
+     - -48
    * - ``rst_n``
      - in
-     - 604
-     - 67
-     - 606
-     - 604
-     - 67
+     - 585
+     - 33
+     - 625
+     - 585
+     - 33
    * - ``scan_in[*]``
      - in
-     - 836
-     - -26
-     - 374
-     - 2,710
-     - -26
+     - 814
+     - -21
+     - 396
+     - 2,688
+     - -21
    * - ``scan_out[*]``
      - out
-     - 798
-     - 51
-     - 412
-     - 2,674
-     - 51
+     - 788
+     - 43
+     - 422
+     - 2,663
+     - 44
 
 .. End of the port budget table
 

@@ -280,6 +280,18 @@ is the global router's, and area is the standard-cell area without macros.
      - 0 (router); sign-off drc and routing pass
      - 6,184.2 (sign-off)
      - :doc:`rsp_top_14_ports_and_pads`
+   * - rsp_top 15 (release 1.0)
+     - top
+     - e4ee431, from a clean checkout
+     - synthesis to hand-off with the global route's shift session (``scan_en`` free) and the
+       second slew repair; make signoff, release runs of both levels, acceptance, hand-off
+     - +68.6 (sign-off); +33.5 flat
+     - 0
+     - +1.8 at FF in shift mode, +3.5 in func mode (sign-off); +3.4 flat
+     - 0
+     - 0 (router); sign-off drc and routing pass
+     - 6,192.9 (sign-off)
+     - :doc:`rsp_top_15_release`, :doc:`rsp_top_15_acceptance`
    * - rsp_top 12
      - top
      - 667d0c0
