@@ -4,11 +4,10 @@ Integration notes
 Blackcap-RSP is delivered as one hardened block, ``rsp_top``, with its eight reassembly
 engines (``rsp_engine``) inside. The NIC carries two ports and places one block for each.
 This page gives what the chip must provide to the block and what it may rely on. Figures
-name the run that made them. The latest top is run rsp_top 11 (552.258 x 265.14 um), built
-on the square engine of run rsp_engine 10 (115.56 x 115.56 um), which signs off on its own;
-some figures below were made on run rsp_top 09 and its engine of run rsp_engine 08, the
-earlier outline, and say so.
-The design is not signed off (Known misses below).
+name the run that made them. The delivered top is release 1.0 (run rsp_top 15, commit
+e4ee431, 552.258 x 265.14 um), built from a clean checkout with the square engine of run
+rsp_engine 10 (115.56 x 115.56 um), which signs off on its own; some figures below were made
+on earlier runs and say so. The top is not signed off (Known misses below).
 
 Outline and pins
 ----------------
@@ -53,18 +52,18 @@ therefore be clocked with that latency from the common source, within the skew t
 chip's clock plan allows. A neighbour clocked at the edge of the ``clk`` pin would see the
 block's outputs about one insertion late and fail. The latency that the budgets assume is:
 
-.. list-table:: Mean register clock arrival after the ``clk`` pin, run rsp_top 09 (``make handoff``, functional constraints, extracted parasitics)
+.. list-table:: Mean register clock arrival after the ``clk`` pin, release 1.0 (``make handoff``, functional constraints, extracted parasitics)
    :header-rows: 1
 
    * - Clock
      - SS
      - FF
    * - ``core_clk``
-     - 801.7 ps
-     - 587.5 ps
+     - 554.5 ps
+     - 412.0 ps
    * - ``axi_clk``
-     - 727.9 ps
-     - 529.7 ps
+     - 519.8 ps
+     - 386.3 ps
 
 These figures will move, since the insertion is still above the specification's limit. The
 timing views carry the block's clock tree as ``min_clock_tree_path`` and
@@ -137,22 +136,23 @@ engine ``e`` holding chains ``8e`` to ``8e+7``, and chains 64 to 79 run through 
 logic. Chain 64 holds the flops on ``axi_clk`` and 65 to 79 those on ``core_clk``, so no chain
 crosses from one clock branch to the other.
 
-.. list-table:: Chain lengths, runs rsp_engine 08 and rsp_top 09 (before the chains were
-   split by clock branch)
+.. list-table:: Chain lengths, release 1.0
    :header-rows: 1
 
    * - Chains
      - Flops
    * - 0 to 63
      - 520 each
-   * - 64, 65, 67, 68, 70, 72, 73, 75, 76, 78
-     - 584 each
-   * - 66, 69, 71, 74, 77, 79
-     - 585 each
+   * - 64 (``axi_clk``)
+     - 189
+   * - 65, 68, 72, 76
+     - 610 each
+   * - 66, 67, 69, 70, 71, 73, 74, 75, 77, 78, 79
+     - 611 each
 
 The scan flops have only an inverting output, so a chain of odd length returns the pattern
-inverted. The scan shift simulation checks every chain in that way (passed on the databases
-of runs rsp_engine 08 and rsp_top 08; not run on run rsp_top 09).
+inverted. The scan shift simulation checks every chain in that way, and passed through all
+88 chains (8 in the engine alone, 80 in the top) on the databases of release 1.0.
 
 In shift mode ``scan_en`` is held high and ``clk`` carries ``shift_clk``. The shift
 constraints give ``scan_in`` and ``scan_out`` 2,500 ps outside the block, counted from the
@@ -182,12 +182,12 @@ these figures.
      - Run
    * - top
      - 2.0%
-     - 1.37% on VDD, 1.51% on VSS
-     - rsp_top 09
+     - 1.53% on VDD, 1.68% on VSS
+     - rsp_top 15 (release 1.0)
    * - engine
      - 1.0%
-     - 0.11%
-     - rsp_engine 08
+     - 0.25% on VDD, 0.17% on VSS
+     - rsp_engine 10, rebuilt for release 1.0
 
 Views
 -----
@@ -269,18 +269,16 @@ those references, for instance by the clock latencies above. No constraint file 
 limit of its own (``set_max_transition``), on clock paths or elsewhere, so the cell
 libraries' limits apply.
 
-On run rsp_top 11's second build with the engine of run rsp_engine 10, ``make handoff`` (with
-``RSP_HANDOFF_BUILD`` empty, so that it built no stage first) wrote the 15 files in three
-minutes on three threads, and every check passed. Run rsp_top 09 took three and a half to
-four and a half minutes.
+On the clean checkout of release 1.0, after ``make signoff``, ``make handoff`` found every
+stage up to date and wrote the 15 files in 205 seconds on three threads, and every check
+passed (``handoff: PASS 15 views at commit 257bb7e``, the databases being those of e4ee431).
 
 Known misses
 ------------
 
 The top is not signed off. These misses stand in signoff/pending and the README with the
-figures of run rsp_top 13's hand-off database, flat with the engines of run rsp_engine 10.
-The delivered views (below) were last made from run rsp_top 11's second build and have not
-been made again from run 13.
+figures of release 1.0, flat with the engines of the same build. The delivered views were
+made from that build.
 
 .. list-table::
    :header-rows: 1
@@ -288,20 +286,19 @@ been made again from run 13.
    * - Miss
      - Figure
      - Limit
-   * - hold in shift mode at FF (sign-off ``slack``)
-     - -1.1 ps on one input-port path (``s_axi_wdata[11]`` into the register block); func
-       mode meets hold at every corner
-     - 0
-   * - hold, flat across both levels, shift mode at FF
-     - -1.6 ps on one endpoint (setup met, +29.9 ps; func hold met, +0.1 ps)
-     - 0
-   * - slew at SS (sign-off ``electrical``)
-     - 13 pins over, worst 351.2 ps (2 at TT), the first buffers of ``scan_in`` ports
-     - 320 ps
-   * - skew on boundary paths (engine 2's results into the arbiter)
-     - 128 ps (SS) and 113 ps (FF); among registers 85 ps and 55 ps, within the limit
+   * - aspect-ratio goal (sign-off ``goals``)
+     - cannot be judged: the locked goal divides figures that the command does not measure;
+       the outline is 2.08:1 (scripts/check_floorplan.py)
+     - 1.8 to 2.2
+   * - insertion, flat, ``core_clk`` at SS
+     - 624 ps (444 ps at FF); the global route took the H-tree's root and trunk on long M7
+       detours (run rsp_top 13, without them: 582 ps)
+     - 600 ps
+   * - skew on boundary paths (engine 6's results into the arbiter)
+     - 126 ps (SS) and 118 ps (FF); among registers 88 ps and 56 ps, within the limit
      - 100 ps
 
-Insertion (``core_clk`` 582 ps, ``axi_clk`` 481 ps at SS), tap spread (12.9 ps at SS),
-register clock slew at TT, hold buffers (top 3.37%, engine 7.27%), drc, lvs, routing and IR
-drop (1.68%) pass on that run.
+Every other check of the sign-off command passes on the top's release run: setup (+68.6 ps),
+hold in both modes (+1.8 ps at FF in shift mode), slew and capacitance, drc, lvs, routing and
+IR drop (1.68%). Flat timing (+33.5 ps, +3.4 ps), tap spread (14.9 ps at SS), register clock
+slew at TT, hold buffers (top 3.21%, engine 7.27%) and the scan shift simulation pass too.
