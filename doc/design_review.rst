@@ -313,8 +313,9 @@ the plan or the flow.
        engine's scan pin, on the placement estimate); run rsp_top 14: no scan input over the
        limit, but the buffers stand eight to a vertical channel, and the H-tree's root took
        a detour over engines 4 and 5 in the global route (flat insertion 624 ps, tap spread
-       15.1 ps). Global-route probes needed 40 extra iterations with the buffers there and 10
-       with them back beside their loads, and neither reproduced the detour. Open
+       15.1 ps). The stage's own global route on run 14's tree stage takes that detour with
+       the buffers there and runs along the central channel with them back beside their
+       loads. Open: the scan buffers need a place out of the H-tree's way
    * - The flow repairs hold on the functional constraints only, so the shift-mode port
        budgets, which refer to ``shift_clk``'s mean over every register, are never repaired.
        With ``scan_en`` held at 1 the flow's timer also drops the hold checks at the scan

@@ -61,13 +61,15 @@ stages 98.6 and 88.8 um, run 13: 25.3 and 13.8 um), already in the global route'
 the west half of ``clk_root`` runs on M6 at y = 188 um over engines 4 and 5, where run 13's
 ran at y = 146 um. Every tap came about 35 ps later than in run 13, so flat insertion rose to
 624 ps and the tap spread to 15.1 ps at SS. The global router needed 12 extra iterations
-against run 13's 6. Two global-route probes on this run's tree stage, run with a script of
-their own rather than the stage's (so not the same router settings), compared the
-scan-input buffers where this run placed them with the buffers put back beside their loads:
-the router needed 40 extra iterations against 10, and in both ``clk_root`` ran straight
-(at y = 141 and 148 um). The probes therefore show more congestion from the buffers' new
-place, eight to a vertical channel, but did not reproduce the detour, whose cause was not
-found.
+against run 13's 6. Two global-route probes with a script of their own (not the stage's
+settings) compared the scan-input buffers where this run placed them with the buffers put
+back beside their loads; they needed 40 and 10 extra iterations, and neither reproduced the
+detour. Two later probes ran the stage itself (``do-5_1_grt`` with its repair skipped) on
+this run's tree stage, one as it stood and one with the 80 scan-input buffers moved back
+beside their loads and legalized. As it stood, ``clk_root``'s guide went up M7 at
+x = 140 um to y = 188 um and ran on M6 there, as in this run; with the buffers moved back it
+ran on M6 at y = 133 to 147 um, along the central channel. The buffers' new place, eight to a
+vertical channel at y = 196 um, is therefore what pushed the H-tree's root off the channel.
 
 Results
 -------

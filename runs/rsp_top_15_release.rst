@@ -143,8 +143,10 @@ Misses
 
 * Insertion, 624 ps at SS against 600. The H-tree's root and two trunk stages took long M7
   detours in the global route's guides (129 um of M7 on ``clk_root``, 34 um in run 13), as
-  in run 14, and every tap came about 35 ps later than in run 13 (582 ps). The cause was not
-  found.
+  in run 14, and every tap came about 35 ps later than in run 13 (582 ps). The stage's own
+  global route on run 14's tree stage takes that detour with the scan-input port buffers
+  halfway to their loads, eight to a vertical channel, and not with them back beside their
+  loads (runs/rsp_top_14_ports_and_pads.rst).
 * Skew on boundary paths, 126 ps (SS) and 118 ps (FF) against 100, on engine 6's result
   registers into its beat registers.
 * The aspect-ratio goal cannot be judged (``limit:`` row); scripts/check_floorplan.py reads

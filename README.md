@@ -23,7 +23,8 @@ engine's release run gives `SIGNOFF PASS`. The top's release run (on commit 257b
 changes only the recorded figures and the pending list) passes every check except `goals`,
 where the locked aspect-ratio goal is stated in figures that the command does not measure.
 Flat timing across both levels passes. Flat insertion is 624 ps against 600 ps, because the
-global route took the H-tree's root and trunk on long M7 detours, and the skew of the
+global route took the H-tree's root and trunk on long M7 detours around the scan-input
+buffers that the flow now places in the vertical channels, and the skew of the
 engine-to-arbiter boundary paths is 126 ps against 100 ps. The hand-off views were built
 from this build with `make handoff`; the databases are the best routed ones, and these
 misses stand in signoff/pending and doc/integration.rst.
