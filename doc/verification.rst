@@ -445,18 +445,18 @@ A missing database fails the check, and ``SCAN_DATABASE`` names another one.
      - Chains
      - Result
    * - ``rsp_engine``
-     - final database of run rsp_engine 05
+     - hand-off database of release 1.0 (run rsp_engine 10's flow, rebuilt)
      - 8 of 520 flops
-     - pass, 69 s
+     - pass, 40 s
    * - ``rsp_top``
-     - placement of run rsp_top 01 (``3_place.odb``), engines from the final database of
-       run rsp_engine 05
-     - 64 of 520 flops through the engines, 16 of 584 or 585 in the top
-     - pass, 757 s
+     - hand-off database of release 1.0 (run rsp_top 15), engines from the same build
+     - 64 of 520 flops through the engines; in the top, 1 of 189 (``axi_clk``), 4 of 610
+       and 11 of 611
+     - pass, 682 s
 
-The top has no routed database yet and its flow keeps no copy of the placement, so
-``make scan-shift`` fails at the top until one of them exists. The run above named the
-placement with ``SCAN_DATABASE``. The check was also seen to fail on a copy of that
+Runs rsp_engine 05 and rsp_top 01 (its placement, named with ``SCAN_DATABASE``) passed
+first, in 69 s and 757 s, with the top's own chains at 584 and 585 flops before they were
+split by clock branch. The check was also seen to fail on a copy of that
 placement in which chain 43 was cut at the ``scan_in[3]`` pin of ``u_engine_5``::
 
    SCAN chain 43: output still unknown after 800 shifts (broken or too long)
