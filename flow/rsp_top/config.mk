@@ -89,6 +89,9 @@ export POST_GLOBAL_PLACE_TCL = $(RSP_TOP_FLOW)/global_placed.tcl
 # Input port buffers farther than this (um) from their pins are moved halfway to their loads
 # (port_buffers.tcl). A port wire of 20 um on M3 has about 0.7 kOhm.
 export RSP_TOP_PORT_BUFFER_REACH = 20
+# The scan inputs' buffers go to their pins instead, out of the H-tree's channels
+# (port_buffers.tcl).
+export RSP_TOP_PORT_BUFFER_AT_PIN = scan_in*
 export POST_RESIZE_TCL = $(RSP_TOP_FLOW)/repair_timing.tcl
 export PRE_DETAIL_PLACE_TCL = $(RSP_TOP_FLOW)/legalize_strips.tcl
 export POST_DETAIL_PLACE_TCL = $(RSP_TOP_FLOW)/placed.tcl

@@ -6,12 +6,22 @@
 # port drives that wire, so no repair can buffer it, and the flow's delay estimate read it at
 # 185 ps. A buffer farther than the reach below from its pin is therefore placed halfway
 # between the pin and the centre of its loads, which halves both wires.
+#
+# The scan inputs' buffers are the exception (RSP_TOP_PORT_BUFFER_AT_PIN). Halfway put them
+# eight to a vertical channel at y = 196 um, and the tree stage's global route then took the
+# H-tree's root out of the central channel onto M7 and M6 over engines 4 and 5 (runs rsp_top
+# 14 and 15: insertion 624 ps, run 13: 582 ps). The same route with those buffers back beside
+# their loads ran along the channel. A scan input's buffer is therefore placed at its pin, in
+# the strip along the die's edge, out of the channels; it drives the whole wire to its loads,
+# which the placement's repair can size and buffer, as it cannot a port wire.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set reach [expr {round($::env(RSP_TOP_PORT_BUFFER_REACH) * $dbu)}]
+set at_pin_patterns [expr {[info exists ::env(RSP_TOP_PORT_BUFFER_AT_PIN)] ? $::env(RSP_TOP_PORT_BUFFER_AT_PIN) : {}}]
 set moved 0
+set pinned 0
 set farthest 0
 
 foreach bterm [$block getBTerms] {
@@ -56,11 +66,23 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
-  # Halfway, kept in the core; detailed placement legalizes it
+  # Halfway, or at the pin, kept in the core; detailed placement legalizes it
   set width [expr {[$cell xMax] - [$cell xMin]}]
   set height [expr {[$cell yMax] - [$cell yMin]}]
-  set x [expr {($pin_x + $load_x / $loads) / 2 - $width / 2}]
-  set y [expr {($pin_y + $load_y / $loads) / 2 - $height / 2}]
+  set at_pin 0
+  foreach pattern $at_pin_patterns {
+    if {[string match $pattern [$bterm getName]]} {
+      set at_pin 1
+    }
+  }
+  if {$at_pin} {
+    set x [expr {$pin_x - $width / 2}]
+    set y [expr {$pin_y - $height / 2}]
+    incr pinned
+  } else {
+    set x [expr {($pin_x + $load_x / $loads) / 2 - $width / 2}]
+    set y [expr {($pin_y + $load_y / $loads) / 2 - $height / 2}]
+  }
   set x [expr {round(min(max($x, [$core xMin]), [$core xMax] - $width))}]
   set y [expr {round(min(max($y, [$core yMin]), [$core yMax] - $height))}]
   $buffer setLocation $x $y
@@ -69,4 +91,4 @@ foreach bterm [$block getBTerms] {
   set farthest [expr {max($farthest, $distance)}]
 }
 
-utl::info FLW 995 "Moved $moved input port buffers halfway to their loads, the farthest from [format %.1f [expr {$farthest / double($dbu)}]] um."
+utl::info FLW 995 "Moved $moved input port buffers, [expr {$moved - $pinned}] halfway to their loads and $pinned to their pins, the farthest from [format %.1f [expr {$farthest / double($dbu)}]] um."
