@@ -337,6 +337,20 @@ the plan or the flow.
        the top's mean at SS, against 20 ps behind); run rsp_top 14: boundary skew 123 ps
        (SS) and 116 ps (FF), now on engine 6, where the 5% derating over about 740 ps of
        uncommon clock path alone parts launch and capture by about 37 ps. Open
+   * - The boundary skew of the flat scripts was OpenSTA's ``clk_skew``, which on a hold
+       path subtracts the reconvergence credit that the hold check itself adds back to the
+       capture clock. On engine 6's result path of release 1.0 it read -125.6 ps where the
+       check's own clocks differ by -74.6 ps (uncertainty included), so with the clocks
+       parting at the H-tree's root the figure could not come under 100 ps at any balance.
+     - medium
+     - The flat session writes each path's skew as the clock's share of its slack: on hold
+       paths the launch clock's early arrival less the check's required time before the
+       hold time; on setup paths ``clk_skew``, which already equals it. ``clk_skew`` stays
+       in the figures and the log (scripts/signoff/flat_session.tcl, clock_skew.py).
+     - A probe session on the engine's routed view (hold path at SS: launch 215.5 ps,
+       capture 266.3 ps, 10 ps uncertainty, 16.9 ps credit; ``clk_skew`` -77.6 ps, the
+       check's own -43.8 ps); the flat sessions of release 1.0 run again: boundary 74.6 ps
+       (SS) and 79.2 ps (FF); tests/test_signoff_scripts.py
    * - A file that a stage writes itself and that a flow default names (synthesis's
        clock_period.txt) counted as a new input at the next make, which redid the stage and
        removed every later stage's results.

@@ -260,11 +260,15 @@ the early and the late arrival, which removes the derates.
    * - ``clock_skew_hierarchy``
      - ``clock_skew.py``
      - Spread of those arrivals for each clock over both levels, and the worst skew
-       between launch and capture on register paths across the boundary, 100 ps. The
-       path skew is the timer's own figure, which includes the clock uncertainty and, on
-       hold paths, counts the reconvergence credit against the path (launch at 485.4 ps,
-       capture at 576.0 ps, 10 ps uncertainty and 21.7 ps of credit gave -122.4 ps on
-       run rsp_top 13), so it reads about 30 ps above the plain arrival difference there
+       between launch and capture on register paths across the boundary, 100 ps. A path's
+       skew is the clock's share of its slack: the launch clock's arrival at the launching
+       register less the capture clock's arrival as the check takes it, derated, with the
+       clock uncertainty and the reconvergence credit. On setup paths that is OpenSTA's
+       ``clk_skew``. On hold paths ``clk_skew`` subtracts the credit that the hold check
+       adds, so the session takes the launch clock's early arrival less the check's
+       required time before the hold time (engine 6's result path of release 1.0 at SS:
+       launch 517.2 ps, capture 607.3 ps, 10 ps uncertainty, 25.5 ps credit; -74.6 ps,
+       where ``clk_skew`` reads -125.6 ps). Both figures are printed; the first is judged
    * - ``tap_spread``
      - ``tap_spread.py``
      - Output arrivals of ``htree_tap_0`` to ``htree_tap_8``, 15 ps. Tap ``N`` must drive

@@ -136,6 +136,14 @@ def test_skew_fails_on_a_boundary_path(tmp_path):
     assert "boundary FF 104" in output
 
 
+def test_skew_judges_the_checks_clock_share_not_clk_skew(tmp_path):
+    folder = sessions(tmp_path)
+    edit(folder, "func_FF", "boundary_hold\t11.53\t27.50\t-3.50", "boundary_hold\t11.53\t-60.00\t-140.00")
+    status, output = run("clock_skew.py", folder)
+    assert status == 0, output
+    assert "worst skew -60.0 ps (OpenSTA's clk_skew -140.0 ps)" in output and "boundary FF 60" in output
+
+
 def test_tap_spread_fails_on_a_late_tap(tmp_path):
     folder = sessions(tmp_path)
     edit(folder, "func_FF", "htree_tap_4\tcore_clk\t165.51\t182.93", "htree_tap_4\tcore_clk\t175.98\t194.50")

@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Clock skew across the hierarchy: the spread of sink arrivals and the skew of engine-to-top paths."""
+"""Clock skew across the hierarchy: the spread of sink arrivals and the skew of engine-to-top paths.
+
+A path's skew is the clock's share of its slack, as flat_session.tcl writes it: the launch
+clock's arrival at the launching register less the capture clock's as the check takes it,
+derated, with the uncertainty and the reconvergence credit. On hold paths OpenSTA's own
+clk_skew counts that credit against the path; it is printed beside the figure, not judged.
+"""
 
 import argparse
 import os
@@ -53,7 +59,8 @@ def main():
             if not paths:
                 raise InputError(f"{name}: no path between registers crosses the engine boundary")
             path = max(paths, key=lambda row: abs(row["skew"]))
-            print(f"{name} boundary paths: worst skew {path['skew']:.1f} ps, {path['start']} -> {path['end']}")
+            print(f"{name} boundary paths: worst skew {path['skew']:.1f} ps (OpenSTA's clk_skew "
+                  f"{path['timer_skew']:.1f} ps), {path['start']} -> {path['end']}")
             figures.append(f"boundary {session.corner} {abs(path['skew']):.0f}")
             if abs(path["skew"]) > arguments.limit:
                 misses.append(f"boundary skew at {session.corner}")

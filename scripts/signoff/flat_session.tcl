@@ -64,6 +64,47 @@ proc clock_arrivals {pin} {
   return $rows
 }
 
+# The clock's share of a path's slack: the launch clock's arrival at the launching register
+# less the capture clock's arrival as the check takes it, with the uncertainty and the
+# reconvergence credit. On a setup path that is OpenSTA's own clk_skew. On a hold path
+# clk_skew subtracts the reconvergence credit, where the hold check adds it back to the
+# capture side (run rsp_top 15, engine 6's result path at SS: clk_skew -125.6 ps, credit
+# 25.5 ps, the check's own clock difference -74.6 ps). The hold figure is therefore the
+# launch clock's early arrival at the register less the check's required time before the
+# hold time, both counted from the capture edge. Paths from ports keep clk_skew.
+proc path_clock_skew {end} {
+  set timer [$end clk_skew]
+  if {[$end check_role] ne "hold"} {
+    return $timer
+  }
+  set path [$end path]
+  set start [[$path start_path] pin]
+  if {[get_property $start is_port]} {
+    return $timer
+  }
+  # The path lists its pins from the end back to the clock source, so the launching
+  # register's clock pin follows the data path's first pin.
+  set pins [$path pins]
+  set index [lsearch -exact $pins $start]
+  set clock_pin [lindex $pins [expr {$index + 1}]]
+  if {$index < 0 || $clock_pin eq "" || ![get_property $clock_pin is_register_clock]} {
+    error "no launching clock pin before [get_full_name $start] on a hold path"
+  }
+  set launch {}
+  foreach arrival [clock_arrivals $clock_pin] {
+    lassign $arrival clock early late
+    if {$clock eq [get_name [get_property $end startpoint_clock]]} {
+      set launch $early
+    }
+  }
+  if {$launch eq ""} {
+    error "no early arrival of the launch clock at [get_full_name $clock_pin]"
+  }
+  # A hold check compares edges of the same time, the capture clock's edge.
+  set edge [[$end target_clk_edge] time]
+  return [expr {$launch - ([$end data_required_time] - [$end margin] - $edge)}]
+}
+
 proc path_rows {kind ends} {
   foreach end $ends {
     set start [get_full_name [get_property $end startpoint]]
@@ -72,7 +113,8 @@ proc path_rows {kind ends} {
     set capture [get_property $end endpoint_clock]
     set launch [expr {$launch eq "" ? "-" : [get_name $launch]}]
     set capture [expr {$capture eq "" ? "-" : [get_name $capture]}]
-    row path $kind [ps [$end slack]] [ps [$end clk_skew]] $launch $capture $start $finish
+    row path $kind [ps [$end slack]] [ps [path_clock_skew $end]] [ps [$end clk_skew]] $launch $capture \
+      $start $finish
   }
 }
 

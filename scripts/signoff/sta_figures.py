@@ -7,7 +7,7 @@ FIELDS = {
     "engines": 1,
     "unannotated": 1,
     "slack": 4,
-    "path": 7,
+    "path": 8,
     "sink": 5,
     "sinks": 1,
     "unclocked": 1,
@@ -99,7 +99,8 @@ def read_session(folder, mode, corner):
         elif kind == "path":
             session.paths.setdefault(values[0], []).append(
                 {"slack": number(values[1], where), "skew": number(values[2], where),
-                 "launch": values[3], "capture": values[4], "start": values[5], "end": values[6]})
+                 "timer_skew": number(values[3], where), "launch": values[4], "capture": values[5],
+                 "start": values[6], "end": values[7]})
         elif kind == "sink":
             session.sinks.append({"level": values[0], "clock": values[1], "early": number(values[2], where),
                                   "late": number(values[3], where), "pin": values[4]})
