@@ -582,6 +582,14 @@ read 341 to 351 ps of slew at SS after extraction against a 320 ps limit, while 
 estimate read 182 to 188 ps, and no repair can split a wire that a port drives (run
 rsp_top 13). Halfway, each of the two wires is about 68 um.
 
+The scan inputs' buffers are placed at their pins instead, in the strip between the north
+row of engines and the die's edge. Halfway put them eight to a vertical channel at
+y = 196 um, and the tree stage's global route then took the H-tree's root and trunk out of
+the central channel onto M7 and M6 over engines 4 and 5 (runs rsp_top 14 and 15: 129 um of
+M7 on ``clk_root`` against 34 um in run 13, flat insertion 624 ps against 582 ps). At the
+pin, the port drives only a short wire, and the buffer drives the rest, which placement's
+repair sizes and can buffer.
+
 The top routes signals up to M7, and only M6 and M7 over the engines. The result buses of
 columns 0 to 2 cross the engines east of them on M6, three links of 211 bits, about 630,
 over column 3. The busiest M6 crossing is over column 0, where the segment, configuration
