@@ -77,6 +77,11 @@ RSP_TOP_GRT_HOLD_MARGIN ?= 8
 # arrivals earlier by this much (ps). On run rsp_top 13's global route it found 69 endpoints
 # under the hold margin and added 47 buffers.
 RSP_TOP_SHIFT_PORT_HOLD_MARGIN ?= 15
+# Both sessions at FF repair the segment, scan and axi_phase inputs against arrivals earlier
+# by this much (ps), for the gap between the top's own mean register, to which their budgets
+# refer here, and the mean over both levels in flat timing (10.7 ps on axi_phase in run
+# rsp_top 16; flow/rsp_top/hold_corner.tcl).
+RSP_TOP_CORE_PORT_HOLD_MARGIN ?= 15
 RSP_TOP_GRT_SETUP_MARGIN ?= 40
 RSP_TOP_GRT_SLEW_MARGIN ?= 35
 # Wires longer than this (um) are buffered by the same repair (flow/rsp_top/fastroute.tcl);
@@ -92,13 +97,14 @@ rsp_top-grt: rsp_top-routing-view
 	  "$(RSP_TOP_ORFS) $(RSP_TOP_GRT_MARGINS) \
 	    SKIP_INCREMENTAL_REPAIR=$(if $(filter 0,$(RSP_TOP_GRT_REPAIR)),1,0) do-5_1_grt" \
 	  "$(RSP_TOP_ORFS) $(RSP_TOP_GRT_MARGINS) CORNERS=fast RSP_TOP_HOLD_CORNER=fast \
-	    RSP_TOP_HOLD_MODE=func run \
+	    RSP_TOP_HOLD_MODE=func RSP_TOP_CORE_PORT_HOLD_MARGIN=$(RSP_TOP_CORE_PORT_HOLD_MARGIN) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/rsp_top/hold_corner.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_fast" \
 	  "$(RSP_TOP_ORFS) $(RSP_TOP_GRT_MARGINS) CORNERS=slow RSP_TOP_HOLD_CORNER=slow \
 	    RSP_TOP_HOLD_MODE=func run \
 	    RUN_SCRIPT=$(CURDIR)/flow/rsp_top/hold_corner.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_slow" \
 	  "$(RSP_TOP_ORFS) $(RSP_TOP_GRT_MARGINS) CORNERS=fast RSP_TOP_HOLD_CORNER=fast \
-	    RSP_TOP_HOLD_MODE=shift RSP_TOP_SHIFT_PORT_HOLD_MARGIN=$(RSP_TOP_SHIFT_PORT_HOLD_MARGIN) run \
+	    RSP_TOP_HOLD_MODE=shift RSP_TOP_SHIFT_PORT_HOLD_MARGIN=$(RSP_TOP_SHIFT_PORT_HOLD_MARGIN) \
+	    RSP_TOP_CORE_PORT_HOLD_MARGIN=$(RSP_TOP_CORE_PORT_HOLD_MARGIN) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/rsp_top/hold_corner.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_shift_fast"
 
 rsp_top-route: rsp_top-routing-view

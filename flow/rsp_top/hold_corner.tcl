@@ -51,6 +51,15 @@ estimate_parasitics -global_routing
 # in both modes, and the ready inputs among them are tight on setup in functional mode,
 # which this session cannot see (run rsp_top 14 lost 25 ps of setup on dlv_out_ready when
 # every input had the margin).
+#
+# At FF, in both modes, the segment, scan and axi_phase inputs arrive earlier by a margin of
+# their own too. Their budgets refer to the register nearest the mean arrival of core_clk
+# (shift_clk in shift mode). Here that mean is the top's registers' alone, since the engines
+# are abstracts; flat timing, over both levels, takes an engine register as the reference.
+# On run rsp_top 16 flat hold read -8.2 ps (func) and -9.8 ps (shift) from axi_phase, which
+# sign-off of the top alone read at +2.5 ps, and -5.0 to -0.2 ps on five of the top's own
+# scan inputs. These inputs have over 200 ps of setup slack at SS, so the margin costs no
+# setup; the ready inputs, which are tight on setup, keep their budgets.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 if {$mode eq "shift"} {
@@ -61,6 +70,10 @@ if {$mode eq "shift"} {
 } else {
   source $::env(RSP_TOP_FLOW_SDC)
   set_false_path -setup -from [get_ports scan_en]
+}
+if {$corner eq "fast"} {
+  set early [expr {-$::env(RSP_TOP_CORE_PORT_HOLD_MARGIN)}]
+  set_input_delay {*}$outside -min $early [get_ports {seg_in_valid seg_in_data[*] axi_phase scan_in[*]}]
 }
 set_propagated_clock [all_clocks]
 foreach {key pin} [array get ::clock_arrival::chosen] {
