@@ -308,14 +308,16 @@ the plan or the flow.
        repair can split a wire that a port drives.
      - medium
      - A port buffer more than 20 um from its pin is moved halfway between the pin and its
-       loads after global placement (flow/rsp_top/port_buffers.tcl).
+       loads after global placement, and a scan input's buffer to its pin, out of the
+       H-tree's channels (flow/rsp_top/port_buffers.tcl).
      - Probe on run rsp_top 12's placement (69 ps at the buffer's input, 92 ps at the
        engine's scan pin, on the placement estimate); run rsp_top 14: no scan input over the
-       limit, but the buffers stand eight to a vertical channel, and the H-tree's root took
+       limit, but the buffers stood eight to a vertical channel, and the H-tree's root took
        a detour over engines 4 and 5 in the global route (flat insertion 624 ps, tap spread
        15.1 ps). The stage's own global route on run 14's tree stage takes that detour with
        the buffers there and runs along the central channel with them back beside their
-       loads. Open: the scan buffers need a place out of the H-tree's way
+       loads. Run rsp_top 16, scan buffers at their pins: no scan input over the slew limit
+       at sign-off, 45 um of M7 on ``clk_root`` (run 14: 130 um), flat insertion 571 ps
    * - The flow repairs hold on the functional constraints only, so the shift-mode port
        budgets, which refer to ``shift_clk``'s mean over every register, are never repaired.
        With ``scan_en`` held at 1 the flow's timer also drops the hold checks at the scan
@@ -337,6 +339,19 @@ the plan or the flow.
        the top's mean at SS, against 20 ps behind); run rsp_top 14: boundary skew 123 ps
        (SS) and 116 ps (FF), now on engine 6, where the 5% derating over about 740 ps of
        uncommon clock path alone parts launch and capture by about 37 ps. Open
+   * - The input ports' budgets refer to the register nearest the clock's mean arrival. The
+       flow and sign-off of the top take that mean over the top's registers, with the
+       engines as abstracts; flat timing takes it over both levels and chooses an engine
+       register, which an input's launch follows about 10 ps earlier at FF. The flow's hold
+       repair of those inputs therefore falls short in flat timing.
+     - medium
+     - Both hold sessions at FF at global route repair the segment, scan and ``axi_phase``
+       inputs 15 ps early; the ready inputs, tight on setup, keep their budgets
+       (flow/rsp_top/hold_corner.tcl).
+     - Run rsp_top 16: flat hold -8.2 ps (func FF) and -9.8 ps (shift FF) from
+       ``axi_phase``, which sign-off of the top read at +2.5 ps, and -5.0 to -0.2 ps on the
+       top's own scan inputs; probe of the func FF session on its global route (114 cells).
+       The next build of the top carries the fix
    * - The boundary skew of the flat scripts was OpenSTA's ``clk_skew``, which on a hold
        path subtracts the reconvergence credit that the hold check itself adds back to the
        capture clock. On engine 6's result path of release 1.0 it read -125.6 ps where the

@@ -292,6 +292,19 @@ is the global router's, and area is the standard-cell area without macros.
      - 0 (router); sign-off drc and routing pass
      - 6,192.9 (sign-off)
      - :doc:`rsp_top_15_release`, :doc:`rsp_top_15_acceptance`
+   * - rsp_top 16
+     - top
+     - 3962ccd
+     - scan inputs' port buffers at their pins; synthesis to hand-off; whole sign-off, flat
+       scripts (insertion 571 ps, skew and tap spread pass)
+     - +61.4 (sign-off); +33.5 flat
+     - 0
+     - +1.5 in func and shift mode (sign-off); -9.8 flat, on ``axi_phase`` and the top's
+       scan inputs
+     - 0 (20 extra iterations)
+     - 0 (router); sign-off drc and routing pass
+     - 6,138.3 (sign-off)
+     - :doc:`rsp_top_16_scan_buffers`
    * - rsp_top 12
      - top
      - 667d0c0
