@@ -351,7 +351,11 @@ the plan or the flow.
      - Run rsp_top 16: flat hold -8.2 ps (func FF) and -9.8 ps (shift FF) from
        ``axi_phase``, which sign-off of the top read at +2.5 ps, and -5.0 to -0.2 ps on the
        top's own scan inputs; probe of the func FF session on its global route (114 cells).
-       The next build of the top carries the fix
+       Run rsp_top 17 (release 1.1): ``axi_phase`` passes flat; ``scan_in[65]`` and
+       ``scan_in[64]`` still read -4.0 and -1.4 ps, as the global route's estimate read the
+       wire from the pin's buffer to the first flop 21 ps slower than extraction (73.3
+       against 52.3 ps at FF on ``scan_in[65]``). Open: repair these inputs on extracted
+       parasitics (a routed-database ECO) or give them a buffer beside the first flop too
    * - The boundary skew of the flat scripts was OpenSTA's ``clk_skew``, which on a hold
        path subtracts the reconvergence credit that the hold check itself adds back to the
        capture clock. On engine 6's result path of release 1.0 it read -125.6 ps where the

@@ -4,8 +4,8 @@ Integration notes
 Blackcap-RSP is delivered as one hardened block, ``rsp_top``, with its eight reassembly
 engines (``rsp_engine``) inside. The NIC carries two ports and places one block for each.
 This page gives what the chip must provide to the block and what it may rely on. Figures
-name the run that made them. The delivered top is release 1.0 (run rsp_top 15, commit
-e4ee431, 552.258 x 265.14 um), built from a clean checkout with the square engine of run
+name the run that made them. The delivered top is release 1.1 (run rsp_top 17, commit
+1c449a5, 552.258 x 265.14 um), built from a clean checkout with the square engine of run
 rsp_engine 10 (115.56 x 115.56 um), which signs off on its own; some figures below were made
 on earlier runs and say so. The top is not signed off (Known misses below).
 
@@ -52,21 +52,21 @@ therefore be clocked with that latency from the common source, within the skew t
 chip's clock plan allows. A neighbour clocked at the edge of the ``clk`` pin would see the
 block's outputs about one insertion late and fail. The latency that the budgets assume is:
 
-.. list-table:: Mean register clock arrival after the ``clk`` pin, release 1.0 (``make handoff``, functional constraints, extracted parasitics)
+.. list-table:: Mean register clock arrival after the ``clk`` pin, release 1.1 (``make handoff``, functional constraints, extracted parasitics)
    :header-rows: 1
 
    * - Clock
      - SS
      - FF
    * - ``core_clk``
-     - 554.5 ps
-     - 412.0 ps
+     - 519.7 ps
+     - 380.7 ps
    * - ``axi_clk``
-     - 519.8 ps
-     - 386.3 ps
+     - 480.9 ps
+     - 350.9 ps
 
-These figures will move, since the insertion is still above the specification's limit. The
-timing views carry the block's clock tree as ``min_clock_tree_path`` and
+Release 1.0 gave 554.5 ps and 412.0 ps for ``core_clk``: the H-tree's detour of that build
+(Known misses) made every register later. The timing views carry the block's clock tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``.
 
 .. list-table:: Port budgets
@@ -136,7 +136,7 @@ engine ``e`` holding chains ``8e`` to ``8e+7``, and chains 64 to 79 run through 
 logic. Chain 64 holds the flops on ``axi_clk`` and 65 to 79 those on ``core_clk``, so no chain
 crosses from one clock branch to the other.
 
-.. list-table:: Chain lengths, release 1.0
+.. list-table:: Chain lengths, releases 1.0 and 1.1
    :header-rows: 1
 
    * - Chains
@@ -152,7 +152,7 @@ crosses from one clock branch to the other.
 
 The scan flops have only an inverting output, so a chain of odd length returns the pattern
 inverted. The scan shift simulation checks every chain in that way, and passed through all
-88 chains (8 in the engine alone, 80 in the top) on the databases of release 1.0.
+88 chains (8 in the engine alone, 80 in the top) on the databases of releases 1.0 and 1.1.
 
 In shift mode ``scan_en`` is held high and ``clk`` carries ``shift_clk``. The shift
 constraints give ``scan_in`` and ``scan_out`` 2,500 ps outside the block, counted from the
@@ -183,11 +183,11 @@ these figures.
    * - top
      - 2.0%
      - 1.53% on VDD, 1.68% on VSS
-     - rsp_top 15 (release 1.0)
+     - rsp_top 17 (release 1.1)
    * - engine
      - 1.0%
      - 0.25% on VDD, 0.17% on VSS
-     - rsp_engine 10, rebuilt for release 1.0
+     - rsp_engine 10, rebuilt for releases 1.0 and 1.1
 
 Views
 -----
@@ -269,15 +269,15 @@ those references, for instance by the clock latencies above. No constraint file 
 limit of its own (``set_max_transition``), on clock paths or elsewhere, so the cell
 libraries' limits apply.
 
-On the clean checkout of release 1.0, after ``make signoff``, ``make handoff`` found every
-stage up to date and wrote the 15 files in 205 seconds on three threads, and every check
-passed (``handoff: PASS 15 views at commit 257bb7e``, the databases being those of e4ee431).
+On the clean checkout of release 1.1, after ``make signoff``, ``make handoff`` found every
+stage up to date and wrote the 15 files in 260 seconds on three threads, and every check
+passed (``handoff: PASS 15 views at commit 1c449a5``).
 
 Known misses
 ------------
 
 The top is not signed off. These misses stand in signoff/pending and the README with the
-figures of release 1.0, flat with the engines of the same build. The delivered views were
+figures of release 1.1, flat with the engines of the same build. The delivered views were
 made from that build.
 
 .. list-table::
@@ -290,15 +290,18 @@ made from that build.
      - cannot be judged: the locked goal divides figures that the command does not measure;
        the outline is 2.08:1 (scripts/check_floorplan.py)
      - 1.8 to 2.2
-   * - insertion, flat, ``core_clk`` at SS
-     - 624 ps (444 ps at FF); the global route took the H-tree's root and trunk on long M7
-       detours (run rsp_top 13, without them: 582 ps)
-     - 600 ps
-   * - skew on boundary paths (engine 6's results into the arbiter)
-     - 126 ps (SS) and 118 ps (FF); among registers 88 ps and 56 ps, within the limit
-     - 100 ps
+   * - hold, flat, at FF
+     - -3.2 ps (func) and -4.0 ps (shift) from ``scan_in[65]`` into
+       ``u_cfg_bridge.cfg_req_data[17]``, and -1.4 ps (func) from ``scan_in[64]``: 6
+       endpoints over both modes, all the top's own scan inputs. Sign-off of the top alone
+       reads them at +6.5 ps and better. The chip's scan source should launch these two
+       inputs no earlier than the budget's reference, or add 5 ps of hold delay outside.
+     - 0 ps
 
-Every other check of the sign-off command passes on the top's release run: setup (+68.6 ps),
-hold in both modes (+1.8 ps at FF in shift mode), slew and capacitance, drc, lvs, routing and
-IR drop (1.68%). Flat timing (+33.5 ps, +3.4 ps), tap spread (14.9 ps at SS), register clock
-slew at TT, hold buffers (top 3.21%, engine 7.27%) and the scan shift simulation pass too.
+Every other check of the sign-off command passes on the top's run in ``make signoff``:
+setup (+59.2 ps), hold in both modes (+4.0 ps at FF), slew and capacitance, drc, lvs,
+routing and IR drop (1.68%). Flat setup (+33.5 ps), insertion (571 ps at SS), skew (70 ps
+among registers, 76 ps on boundary paths), tap spread (13.4 ps at FF), register clock slew at
+TT and hold buffers (top 3.60%, engine 7.27%) pass too. Release 1.0 (run rsp_top 15) passed
+flat hold (+3.4 ps) and missed insertion (624 ps at SS), as the H-tree's root then took a
+detour around the scan inputs' buffers.

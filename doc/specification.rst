@@ -373,7 +373,7 @@ the final run. Until then the engine is signed off against the planned budgets a
 
 .. Port budget table, written by scripts/acceptance/port_budgets.py up to its end mark
 
-The figures below come from the flat timing of run rsp_top 15 (commit e4ee431) and are to be
+The figures below come from the flat timing of run rsp_top 17 (commit 1c449a5) and are to be
 generated again from the final run. "Left to the engine" is what a functional path keeps inside
 the engine of the 1,250 ps period, less 40 ps of setup uncertainty, after the -max budget.
 
@@ -389,67 +389,67 @@ the engine of the 1,250 ps period, less 40 ps of setup uncertainty, after the -m
      - shift -min
    * - ``seg_valid``, ``seg_data[*]``, ``seg_discard``
      - in
-     - 691
-     - -7
-     - 519
-     - 691
-     - -7
+     - 581
+     - 19
+     - 629
+     - 581
+     - 19
    * - ``seg_credit``
      - out
-     - 568
-     - 63
-     - 642
-     - 568
-     - 63
+     - 573
+     - 53
+     - 637
+     - 573
+     - 53
    * - ``cfg_req_*``
      - in
-     - 712
-     - 9
-     - 498
-     - 712
-     - 9
+     - 657
+     - 38
+     - 553
+     - 657
+     - 38
    * - ``cfg_rsp_*``
      - out
-     - 802
-     - 62
-     - 408
-     - 802
-     - 62
+     - 715
+     - 31
+     - 495
+     - 715
+     - 31
    * - ``res_credit``
      - in
-     - 351
-     - -6
-     - 859
-     - 351
-     - -6
+     - 408
+     - 1
+     - 802
+     - 408
+     - 1
    * - ``res_valid``, ``res_first``, ``res_data[*]``
      - out
-     - 530
-     - -48
-     - 680
-     - 530
-     - -48
+     - 594
+     - -56
+     - 616
+     - 594
+     - -56
    * - ``rst_n``
      - in
-     - 585
-     - 33
-     - 625
-     - 585
-     - 33
+     - 620
+     - 65
+     - 590
+     - 620
+     - 65
    * - ``scan_in[*]``
      - in
-     - 814
-     - -21
-     - 396
-     - 2,688
-     - -21
+     - 833
+     - -17
+     - 377
+     - 2,708
+     - -18
    * - ``scan_out[*]``
      - out
-     - 788
-     - 43
-     - 422
-     - 2,663
-     - 44
+     - 798
+     - 36
+     - 412
+     - 2,673
+     - 37
 
 .. End of the port budget table
 

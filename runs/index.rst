@@ -305,6 +305,19 @@ is the global router's, and area is the standard-cell area without macros.
      - 0 (router); sign-off drc and routing pass
      - 6,138.3 (sign-off)
      - :doc:`rsp_top_16_scan_buffers`
+   * - rsp_top 17 (release 1.1)
+     - top
+     - 1c449a5, from a clean checkout
+     - scan buffers at their pins and a 15 ps hold margin on the segment, scan and
+       ``axi_phase`` inputs at FF; make signoff, hand-off, acceptance (insertion 571 ps,
+       skew and tap spread pass)
+     - +59.2 (sign-off); +33.5 flat
+     - 0
+     - +4.0 at FF in both modes (sign-off); -4.0 flat, on two of the top's scan inputs
+     - 0 (20 extra iterations)
+     - 0 (router); sign-off drc and routing pass
+     - 6,146.6 (sign-off)
+     - :doc:`rsp_top_17_release`
    * - rsp_top 12
      - top
      - 667d0c0

@@ -9,42 +9,44 @@ identical reassembly engines (`rsp_engine`, six 256x64 SRAMs each), hardened as 
 partition, under a shared top (`rsp_top`) with the dispatcher, the output arbiter and an
 AXI4-Lite register block.
 
-![Routed top, release 1.0](runs/images/rsp_top_15_small.png)
+![Routed top, release 1.1](runs/images/rsp_top_17_small.png)
 
-The routed top of release 1.0 (run rsp_top 15): eight square engines in two rows of four,
+The routed top of release 1.1 (run rsp_top 17): eight square engines in two rows of four,
 row 1 mirrored, the dispatcher and register block in the west strip, the output arbiter in
-the east strip, 552.3 x 265.1 um (2.08:1). runs/images/rsp_top_15_route.png is the larger
+the east strip, 552.3 x 265.1 um (2.08:1). runs/images/rsp_top_17_route.png is the larger
 picture.
 
-**Release 1.0 is commit e4ee431. The engine is signed off; the top is not, by one goal that
-the sign-off command cannot judge, and two of the project's own clock targets miss.** A clean
-checkout of e4ee431 built both levels with `make signoff` (runs/rsp_top_15_release.rst). The
-engine's release run gives `SIGNOFF PASS`. The top's release run (on commit 257bb7e, which
-changes only the recorded figures and the pending list) passes every check except `goals`,
-where the locked aspect-ratio goal is stated in figures that the command does not measure.
-Flat timing across both levels passes. Flat insertion is 624 ps against 600 ps, because the
-global route took the H-tree's root and trunk on long M7 detours around the scan-input
-buffers that the flow now places in the vertical channels, and the skew of the
-engine-to-arbiter boundary paths is 126 ps against 100 ps. The hand-off views were built
-from this build with `make handoff`; the databases are the best routed ones, and these
-misses stand in signoff/pending and doc/integration.rst.
+**Release 1.1 is commit 1c449a5. The engine is signed off; the top is not, by one goal that
+the sign-off command cannot judge and one miss of the project's flat timing, -4.0 ps of hold
+at FF on two of the top's own scan inputs.** A clean checkout of 1c449a5 built both levels
+with `make signoff` (runs/rsp_top_17_release.rst). The engine gives `SIGNOFF PASS`. The top
+gives `SIGNOFF OPEN`: every check passes but `goals`, where the locked aspect-ratio goal is
+stated in figures that the command does not measure. Of the project's own scripts, insertion
+(571 ps), skew and tap spread now pass, and flat setup passes. Flat hold misses on
+`scan_in[64]` and `scan_in[65]` into their first flops, which sign-off of the top alone reads
+at +6.5 ps and better: their budgets refer to a mean register that flat timing takes over
+both levels, and the global route's estimate read those long input wires slower than
+extraction, so the flow's repair fell short. The hand-off views were built from this build
+with `make handoff`. Release 1.0 (commit e4ee431, runs/rsp_top_15_release.rst) passed flat
+timing but missed insertion (624 ps); these misses stand in signoff/pending and
+doc/integration.rst.
 
 ## Targets and results
 
-Every figure comes from release 1.0 (run rsp_top 15, commit e4ee431, built from a clean
-checkout), read by the sign-off command's release runs and by the project's flat scripts
-with the eight engines of the same build. The engine of that build is byte-identical in its
-DEF to run rsp_engine 10's. runs/signoff.csv is recorded from it. "Engine" figures are of
-the partition alone.
+Every figure comes from release 1.1 (run rsp_top 17, commit 1c449a5, built from a clean
+checkout), read by `make signoff` (the sign-off command at both levels and the project's flat
+scripts with the eight engines of the same build). The engine of that build is byte-identical
+in its DEF to run rsp_engine 10's. runs/signoff.csv is recorded from it. "Engine" figures are
+of the partition alone.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
-| 800 MHz, setup met flat at SS | engine +33.5 ps; top +68.6 ps; flat +33.5 ps | sign-off slack; scripts/signoff/flat_timing.py |
-| hold met flat at FF | engine +3.4 ps; top +3.5 ps in func mode and +1.8 ps in shift mode; flat +3.4 ps | as above |
-| insertion at most 600 ps (700 behind the divider) | flat core_clk 624 ps at SS, a miss (run rsp_top 13: 582 ps); axi_clk 522 ps | scripts/signoff/clock_insertion.py |
-| skew at most 100 ps across the hierarchy | flat core_clk spread 88 ps at SS and 56 ps at FF; boundary paths 126 ps (SS) and 118 ps (FF), a miss | scripts/signoff/clock_skew.py |
-| tap arrivals within 15 ps | 14.9 ps (SS), 11.6 ps (FF) | scripts/signoff/tap_spread.py |
-| hold buffers under 10% of cell area | engine 7.27%, top 3.21% | scripts/signoff/hold_buffers.py |
+| 800 MHz, setup met flat at SS | engine +33.5 ps; top +59.2 ps; flat +33.5 ps | sign-off slack; scripts/signoff/flat_timing.py |
+| hold met flat at FF | engine +3.4 ps; top +4.0 ps in func and shift mode; flat -3.2 ps (func) and -4.0 ps (shift) on two of the top's scan inputs, a miss (release 1.0: +3.4 ps) | as above |
+| insertion at most 600 ps (700 behind the divider) | flat core_clk 571 ps at SS, 402 ps at FF; axi_clk 484 ps | scripts/signoff/clock_insertion.py |
+| skew at most 100 ps across the hierarchy | flat core_clk spread 70 ps at SS and 63 ps at FF; boundary paths 67 ps (SS) and 76 ps (FF) | scripts/signoff/clock_skew.py |
+| tap arrivals within 15 ps | 13.2 ps (SS), 13.4 ps (FF) | scripts/signoff/tap_spread.py |
+| hold buffers under 10% of cell area | engine 7.27%, top 3.60% | scripts/signoff/hold_buffers.py |
 | SLVT at most 35% of cells | engine 20.1%, top 9.3% | scripts/signoff/slvt_share.py |
 | static IR drop at most 3% (engine share 1.0%) | top 1.68%, engine 0.25% | sign-off ir |
 | no scan chain over 800 flops | engine 8 chains of 520; top 80 chains of 189 to 611, 16 of them the top's own; the shift simulation passes through all of them | scripts/signoff/scan_chains.py; `make scan-shift` |
@@ -54,6 +56,11 @@ the partition alone.
 | engine utilization 54% at start | 54.1% at synthesis, 59.8% routed | scripts/signoff/utilization.py |
 | slew and capacitance within the library's limits | met at both levels, every corner and mode | sign-off electrical |
 
+The boundary skew is the clock's share of each path's slack (doc/verification.rst). Until
+commit a3abf3b it was OpenSTA's own `clk_skew`, which on hold paths counts the
+reconvergence credit against the path; release 1.0 read 126 ps (SS) and 118 ps (FF) that
+way and 75 ps and 79 ps the new way.
+
 ## Status
 
 | Item | State |
@@ -62,12 +69,12 @@ the partition alone.
 | protocol models (`make model`) | pass, outside CI |
 | RTL of both levels, `RANGE_SLOTS` = 5 | frozen from commit ca3bd7d; the outlines drawn again without an RTL change (engine 115.56 x 115.56 um, top 552.258 x 265.14 um) |
 | engine and top testbenches, mutants | pass in CI; the two engine survivors of the mutant check are caught by the engine's probe run, which CI also runs (doc/verification.rst); the top checks round-robin fairness and each engine's order |
-| engine flow | run rsp_engine 10, rebuilt identically for release 1.0; `SIGNOFF PASS` in its release run |
-| top flow | run rsp_top 15 (release 1.0), handed off without ECO; the release run passes every check but the aspect-ratio goal (pending, `limit:`); insertion and boundary skew miss (pending) |
-| four-state reset simulation, scan shift simulation | `make xcheck` and `make scan-shift` pass on release 1.0's databases (all 8 engine chains and 80 top chains) |
-| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run by `make signoff` on release 1.0: all pass but insertion and the boundary paths' skew |
-| hand-off views (`make handoff`) and acceptance records (`make acceptance`) | made from release 1.0 (15 views, every check passed; runs/rsp_top_15_acceptance.rst; the engine's budget SDC and the specification's budget table written again from it) |
-| release 1.0 | commit e4ee431, runs/rsp_top_15_release.rst: engine released; top not released, on the aspect-ratio goal |
+| engine flow | run rsp_engine 10, rebuilt identically for releases 1.0 and 1.1; `SIGNOFF PASS` (release run in 1.0, `make signoff` in 1.1) |
+| top flow | run rsp_top 17 (release 1.1), handed off without ECO; `SIGNOFF OPEN` on the aspect-ratio goal (pending, `limit:`) |
+| four-state reset simulation, scan shift simulation | `make xcheck` and `make scan-shift` pass on release 1.1's databases (all 8 engine chains and 80 top chains) |
+| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run by `make signoff` on release 1.1: all pass but flat hold (pending) |
+| hand-off views (`make handoff`) and acceptance records (`make acceptance`) | made from release 1.1 (15 views, every check passed; runs/rsp_top_17_acceptance.rst; the engine's budget SDC and the specification's budget table written again from it) |
+| release 1.1 | commit 1c449a5, runs/rsp_top_17_release.rst: engine signed off; top not signed off, on the aspect-ratio goal and flat hold |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
 
 ## Documents
