@@ -137,5 +137,12 @@ What else ran
   then read ``port_budgets: PASS 0 pin figures over their budget, least margin 0.1 ps``. As
   in release 1.0, the engine was not signed off again against the new budgets; its own
   constraints do not read them.
+* ``signoff run signoff/rsp_top.toml --record``: ``SIGNOFF OPEN rsp_top (not signed off):
+  27 passed; open: goals`` (1,274 s), after the engine's run of ``make signoff`` had ended,
+  so power counts the engines at their own figures (270.3 mW). runs/signoff.csv holds its
+  22 figures of the top; the engine's rows are release 1.0's, from the same DEF.
+* With the pending list of this record's commit, the summary of ``make signoff`` reads
+  ``OPEN``: flat timing is a listed miss, and no row lists a check that passes. That
+  summary was not produced again; the rule is scripts/signoff/run_all.py's.
 
 .. image:: images/rsp_top_17_route.png

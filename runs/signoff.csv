@@ -23,16 +23,16 @@ rsp_top,bench_segment_rate_msps,800
 rsp_top,bench_steady_end_ns,12173.8
 rsp_top,bench_steady_start_ns,4673.8
 rsp_top,bench_train_rate_msps,800
-rsp_top,cell_area_um2,6192.94
+rsp_top,cell_area_um2,6146.59
 rsp_top,core_area_um2,145842
 rsp_top,die_area_um2,146426
 rsp_top,excepted_endpoints,8
 rsp_top,exceptions,6
-rsp_top,hold_slack_ns,0.001822
+rsp_top,hold_slack_ns,0.003953
 rsp_top,max_delays_ns,1.25
 rsp_top,period_ns,1.25
-rsp_top,power_mw,270.382
-rsp_top,setup_slack_ns,0.068628
+rsp_top,power_mw,270.321
+rsp_top,setup_slack_ns,0.059151
 rsp_top,synth_cells,25681
 rsp_top,timed_endpoints,41174
-rsp_top,wire_length_um,948047
+rsp_top,wire_length_um,939872
