@@ -24,7 +24,10 @@ Commands
    make rsp_top-images-final
    signoff run signoff/rsp_top.toml --record --out build/signoff/record_rsp_top
 
-The engine's final DEF is byte-identical to run rsp_engine 10's and to release 1.0's. An
+The engine's final DEF is byte-identical to run rsp_engine 10's and to release 1.0's. Once
+the clone was pulled to 86fa3cd, which adds only records, documents, the pending list and the
+budget SDC that no stage reads, ``make -n rsp_engine-build`` and ``make -n rsp_top-build``
+read every stage of both levels as up to date. An
 engine release run was started beside ``make signoff`` and stopped after 523 s to free the
 cores; the engine's ``make signoff`` run passed, and release 1.0's engine release run, on
 the same DEF, gave ``SIGNOFF PASS``. No release run of the top was made: it cannot pass
