@@ -123,6 +123,13 @@ is to repair these few inputs on the routed database, on extracted parasitics, a
 flat reference (a scripted ECO stage), or to give the top's own scan inputs a buffer beside
 their first flop as well as at the pin.
 
+A probe of the first (a script outside the repository, on a copy of this build's routed
+database, CORNERS=fast) read the worst hold at +1.1 ps against the inputs 15 ps early on
+extracted parasitics, and its repair to 4 ps added three hold buffers. Its detailed route
+stopped twice on DRT-1231 (no access point) at the scan-enable pins of untouched beat
+registers, whose nets it then took up and routed again, and the probe was ended after
+16 minutes, before the route finished. Nothing of it was timed flat.
+
 What else ran
 -------------
 
