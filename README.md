@@ -28,8 +28,8 @@ at +6.5 ps and better: their budgets refer to a mean register that flat timing t
 both levels, and the global route's estimate read those long input wires slower than
 extraction, so the flow's repair fell short. The hand-off views were built from this build
 with `make handoff`. Release 1.0 (commit e4ee431, runs/rsp_top_15_release.rst) passed flat
-timing but missed insertion (624 ps); these misses stand in signoff/pending and
-doc/integration.rst.
+timing but missed insertion (624 ps). The open items stand in signoff/pending and
+doc/integration.rst (Known misses).
 
 ## Targets and results
 
