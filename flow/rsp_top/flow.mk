@@ -135,10 +135,37 @@ RSP_TOP_ECO_TOUCHUP ?= 0
 # own repair in run rsp_top 09 (-528.9 ps after the reroute, +14.2 ps before it); runs
 # rsp_top 11 and 12 were handed off from their routed bases.
 RSP_TOP_ECO_ROUND1 ?= 0
-# The touch-up, when on, is part of the ECO's stage, and its script one of the stage's inputs.
+# 1: the routed top's input paths that are short of hold at FF take the next slower threshold
+# on their data cells, with every wire as routed (flow/rsp_top/threshold_eco.tcl), one corner
+# and mode to a session; setup and slew through the swapped cells are then checked at SS.
+# On run rsp_top 17 flat hold read -4.0 ps (shift) and -3.2 ps (func) from three inputs,
+# whose paths were LVT buffers only; a flat session on its sign-off parasitics read them at
+# +0.8 to +2.9 ps with those buffers in RVT. A repair with new buffers needs the router
+# again, which stopped with DRT-1231 on a copy of that top.
+RSP_TOP_ECO_THRESHOLD ?= 1
+# Hold slack (ps) that the swaps aim for at FF, under the port margins of the hold sessions
+# (RSP_TOP_CORE_PORT_HOLD_MARGIN, RSP_TOP_SHIFT_PORT_HOLD_MARGIN), and the setup slack (ps) at
+# SS that every path through a swapped cell must keep
+RSP_TOP_THRESHOLD_HOLD_TARGET ?= 10
+RSP_TOP_THRESHOLD_SETUP_FLOOR ?= 10
+RSP_TOP_THRESHOLD_SESSION = "$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_ECO_VARIANT) run \
+  RUN_SCRIPT=$(CURDIR)/flow/rsp_top/threshold_eco.tcl RUN_LOG_NAME_STEM=6_threshold_$(1)_$(2) \
+  CORNERS=$(1) RSP_TOP_THRESHOLD_STEP=$(1)_$(2) \
+  RSP_TOP_THRESHOLD_HOLD_TARGET=$(RSP_TOP_THRESHOLD_HOLD_TARGET) \
+  RSP_TOP_THRESHOLD_SETUP_FLOOR=$(RSP_TOP_THRESHOLD_SETUP_FLOOR) \
+  RSP_TOP_CORE_PORT_HOLD_MARGIN=$(RSP_TOP_CORE_PORT_HOLD_MARGIN) \
+  RSP_TOP_SHIFT_PORT_HOLD_MARGIN=$(RSP_TOP_SHIFT_PORT_HOLD_MARGIN)"
+RSP_TOP_THRESHOLD_STEPS = $(if $(filter 1,$(RSP_TOP_ECO_THRESHOLD)), \
+  "rm -f $(RSP_TOP_ECO_RESULTS)/6_1_threshold_swaps.txt" \
+  $(call RSP_TOP_THRESHOLD_SESSION,fast,func) $(call RSP_TOP_THRESHOLD_SESSION,fast,shift) \
+  $(call RSP_TOP_THRESHOLD_SESSION,slow,func) $(call RSP_TOP_THRESHOLD_SESSION,slow,shift))
+# The touch-up and the threshold steps, when on, are part of the ECO's stage, and their
+# scripts inputs of the stage.
 RSP_TOP_ECO_STAGE = +$(RSP_TOP_STAGE) eco --results $(RSP_TOP_ECO_RESULTS) \
   --reads $(addprefix $(RSP_TOP_RESULTS)/6_final.,odb sdc spef) \
-  $(if $(filter 1,$(RSP_TOP_ECO_TOUCHUP)),--script $(CURDIR)/flow/rsp_top/eco_touchup.tcl)
+  $(if $(RSP_TOP_ECO_SCRIPTS),--script $(RSP_TOP_ECO_SCRIPTS))
+RSP_TOP_ECO_SCRIPTS = $(if $(filter 1,$(RSP_TOP_ECO_TOUCHUP)),$(CURDIR)/flow/rsp_top/eco_touchup.tcl) \
+  $(if $(filter 1,$(RSP_TOP_ECO_THRESHOLD)),$(CURDIR)/flow/rsp_top/threshold_eco.tcl)
 RSP_TOP_ECO_TOUCHUP_STEP = $(if $(filter 1,$(RSP_TOP_ECO_TOUCHUP)),"$(MAKE) rsp_top-touchup \
   RSP_TOP_VARIANT=$(RSP_TOP_VARIANT) RSP_TOP_TOUCHUP_LEAF_SLEW=$(RSP_TOP_TOUCHUP_LEAF_SLEW)")
 .PHONY: rsp_top-eco rsp_top-touchup
@@ -156,7 +183,7 @@ else
 	  "for suffix in odb sdc spef; do \
 	    cp $(RSP_TOP_RESULTS)/6_final.\$$suffix $(RSP_TOP_ECO_RESULTS)/6_1_fill.\$$suffix; \
 	  done" \
-	  $(RSP_TOP_ECO_TOUCHUP_STEP)
+	  $(RSP_TOP_ECO_TOUCHUP_STEP) $(RSP_TOP_THRESHOLD_STEPS)
 endif
 	$(MAKE) rsp_top-handoff RSP_TOP_VARIANT=$(RSP_TOP_VARIANT)
 
