@@ -354,8 +354,11 @@ the plan or the flow.
        Run rsp_top 17 (release 1.1): ``axi_phase`` passes flat; ``scan_in[65]`` and
        ``scan_in[64]`` still read -4.0 and -1.4 ps, as the global route's estimate read the
        wire from the pin's buffer to the first flop 21 ps slower than extraction (73.3
-       against 52.3 ps at FF on ``scan_in[65]``). Open: repair these inputs on extracted
-       parasitics (a routed-database ECO) or give them a buffer beside the first flop too
+       against 52.3 ps at FF on ``scan_in[65]``). Run rsp_top 18: the ECO stage's
+       threshold step (flow/rsp_top/threshold_eco.tcl) reads the inputs on the routed top's
+       extracted parasitics with the same margins and takes their paths' cells to a slower
+       threshold, every wire as routed; flat hold +0.8 ps (shift FF) and +1.6 ps (func FF)
+       on ``scan_in[65]``. Closed, with a thin margin: that path has nothing left to swap
    * - The boundary skew of the flat scripts was OpenSTA's ``clk_skew``, which on a hold
        path subtracts the reconvergence credit that the hold check itself adds back to the
        capture clock. On engine 6's result path of release 1.0 it read -125.6 ps where the

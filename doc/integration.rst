@@ -4,10 +4,13 @@ Integration notes
 Blackcap-RSP is delivered as one hardened block, ``rsp_top``, with its eight reassembly
 engines (``rsp_engine``) inside. The NIC carries two ports and places one block for each.
 This page gives what the chip must provide to the block and what it may rely on. Figures
-name the run that made them. The delivered top is release 1.1 (run rsp_top 17, commit
-1c449a5, 552.258 x 265.14 um), built from a clean checkout with the square engine of run
-rsp_engine 10 (115.56 x 115.56 um), which signs off on its own; some figures below were made
-on earlier runs and say so. The top is not signed off (Known misses below).
+name the run that made them. The delivered top is run rsp_top 18 (commit b44999b, 552.258 x
+265.14 um): release 1.1's routed top (run rsp_top 17, commit 1c449a5, built from a clean
+checkout) with 66 data cells of its ECO stage at a slower threshold and every wire as
+routed, with the square engine of run rsp_engine 10 (115.56 x 115.56 um), which signs off on
+its own. Figures of release 1.1 hold for run 18 where the threshold step changes nothing
+they measure (clock arrivals, pins, outline); some figures below were made on earlier runs
+and say so. The top is not signed off (Known misses below).
 
 Outline and pins
 ----------------
@@ -271,14 +274,16 @@ libraries' limits apply.
 
 On the clean checkout of release 1.1, after ``make signoff``, ``make handoff`` found every
 stage up to date and wrote the 15 files in 260 seconds on three threads, and every check
-passed (``handoff: PASS 15 views at commit 1c449a5``).
+passed (``handoff: PASS 15 views at commit 1c449a5``). On the same clone pulled to b44999b
+(run rsp_top 18) it wrote them again in 190 seconds (``handoff: PASS 15 views at commit
+b44999b``).
 
 Known misses
 ------------
 
-The top is not signed off. These misses stand in signoff/pending and the README with the
-figures of release 1.1, flat with the engines of the same build. The delivered views were
-made from that build.
+The top is not signed off. The one open item stands in signoff/pending and the README with
+the figures of run rsp_top 18 (commit b44999b), flat with the engines of the same build. The
+delivered views were made from that build.
 
 .. list-table::
    :header-rows: 1
@@ -290,18 +295,20 @@ made from that build.
      - cannot be judged: the locked goal divides figures that the command does not measure;
        the outline is 2.08:1 (scripts/check_floorplan.py)
      - 1.8 to 2.2
-   * - hold, flat, at FF
-     - -3.2 ps (func) and -4.0 ps (shift) from ``scan_in[65]`` into
-       ``u_cfg_bridge.cfg_req_data[17]``, and -1.4 ps (func) from ``scan_in[64]``: 6
-       endpoints over both modes, all the top's own scan inputs. Sign-off of the top alone
-       reads them at +6.5 ps and better. The chip's scan source should launch these two
-       inputs no earlier than the budget's reference, or add 5 ps of hold delay outside.
-     - 0 ps
 
 Every other check of the sign-off command passes on the top's run in ``make signoff``:
 setup (+59.2 ps), hold in both modes (+4.0 ps at FF), slew and capacitance, drc, lvs,
-routing and IR drop (1.68%). Flat setup (+33.5 ps), insertion (571 ps at SS), skew (70 ps
-among registers, 76 ps on boundary paths), tap spread (13.4 ps at FF), register clock slew at
-TT and hold buffers (top 3.60%, engine 7.27%) pass too. Release 1.0 (run rsp_top 15) passed
-flat hold (+3.4 ps) and missed insertion (624 ps at SS), as the H-tree's root then took a
-detour around the scan inputs' buffers.
+routing and IR drop (1.68%). Flat setup (+33.5 ps), flat hold (+0.8 ps at FF in shift mode,
++1.6 ps in func mode), insertion (571 ps at SS), skew (70 ps among registers, 76 ps on
+boundary paths), tap spread (13.4 ps at FF), register clock slew at TT and hold buffers (top
+3.60%, engine 7.27%) pass too.
+
+Flat hold is thinnest on ``scan_in[65]`` into ``u_cfg_bridge.cfg_req_data[17]`` (+0.8 ps
+in shift mode, +1.6 ps in func mode at FF) and ``scan_in[64]`` (+3.7 ps). Their budgets refer
+to the register nearest the clock's mean arrival; sign-off of the top alone takes that mean
+over the top's registers and reads these paths about 11 ps better. The chip's scan source
+should launch these two inputs no earlier than the budget's reference. Release 1.1 (run
+rsp_top 17) missed flat hold on them by 4.0 ps; the ECO stage's threshold step of run 18
+slowed their buffers (runs/rsp_top_18_threshold_eco.rst). Release 1.0 (run rsp_top 15)
+missed insertion (624 ps at SS), as the H-tree's root then took a detour around the scan
+inputs' buffers.

@@ -14,40 +14,39 @@ AXI4-Lite register block.
 The routed top of release 1.1 (run rsp_top 17): eight square engines in two rows of four,
 row 1 mirrored, the dispatcher and register block in the west strip, the output arbiter in
 the east strip, 552.3 x 265.1 um (2.08:1). runs/images/rsp_top_17_route.png is the larger
-picture.
+picture; run rsp_top 18 changed only cell thresholds, and its picture
+(runs/images/rsp_top_18_route.png) shows the same layout.
 
-**Release 1.1 is commit 1c449a5. The engine is signed off; the top is not, by one goal that
-the sign-off command cannot judge and one miss of the project's flat timing, -4.0 ps of hold
-at FF on two of the top's own scan inputs.** A clean checkout of 1c449a5 built both levels
-with `make signoff` (runs/rsp_top_17_release.rst). The engine gives `SIGNOFF PASS`. The top
-gives `SIGNOFF OPEN`: every check passes but `goals`, where the locked aspect-ratio goal is
-stated in figures that the command does not measure. Of the project's own scripts, insertion
-(571 ps), skew and tap spread now pass, and flat setup passes. Flat hold misses on
-`scan_in[64]` and `scan_in[65]` into their first flops, which sign-off of the top alone reads
-at +6.5 ps and better: their budgets refer to a mean register that flat timing takes over
-both levels, and the global route's estimate read those long input wires slower than
-extraction, so the flow's repair fell short. The hand-off views were built from this build
-with `make handoff`. Release 1.0 (commit e4ee431, runs/rsp_top_15_release.rst) passed flat
-timing but missed insertion (624 ps). The open items stand in signoff/pending and
-doc/integration.rst (Known misses).
+**Commit b44999b (run rsp_top 18) passes every project script, flat timing included, and the
+engine is signed off; the top is not, by one locked goal that the sign-off command cannot
+judge.** Run rsp_top 18 is release 1.1's routed top (run rsp_top 17) with the ECO stage's new
+threshold step (flow/rsp_top/threshold_eco.tcl): 66 cells on input paths short of hold at
+FF went to a slower threshold, with every wire as routed, and flat hold went from -4.0 ps to
++0.8 ps (runs/rsp_top_18_threshold_eco.rst). Its figures come from the clone of release 1.1
+(a clean checkout of 1c449a5 built from an empty build folder) pulled to b44999b, where
+`make signoff` redid only the top's ECO and hand-off stages. The engine gives `SIGNOFF PASS`.
+The top gives `SIGNOFF OPEN`: every check passes but `goals`, where the locked aspect-ratio
+goal is stated in figures that the command does not measure (signoff/pending, `limit:`).
+Release 1.1 (commit 1c449a5, runs/rsp_top_17_release.rst) missed flat hold by 4.0 ps;
+release 1.0 (commit e4ee431, runs/rsp_top_15_release.rst) missed insertion (624 ps).
 
 ## Targets and results
 
-Every figure comes from release 1.1 (run rsp_top 17, commit 1c449a5, built from a clean
-checkout), read by `make signoff` (the sign-off command at both levels and the project's flat
-scripts with the eight engines of the same build). The engine of that build is byte-identical
-in its DEF to run rsp_engine 10's. runs/signoff.csv is recorded from it. "Engine" figures are
-of the partition alone.
+Every figure comes from run rsp_top 18 (commit b44999b, on the clone of release 1.1), read by
+`make signoff` (the sign-off command at both levels and the project's flat scripts with the
+eight engines of the same build). The engine of that build is byte-identical in its DEF to
+run rsp_engine 10's. runs/signoff.csv is recorded from release 1.1's top (run rsp_top 17).
+"Engine" figures are of the partition alone.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
 | 800 MHz, setup met flat at SS | engine +33.5 ps; top +59.2 ps; flat +33.5 ps | sign-off slack; scripts/signoff/flat_timing.py |
-| hold met flat at FF | engine +3.4 ps; top +4.0 ps in func and shift mode; flat -3.2 ps (func) and -4.0 ps (shift) on two of the top's scan inputs, a miss (release 1.0: +3.4 ps) | as above |
+| hold met flat at FF | engine +3.4 ps; top +4.0 ps in func and shift mode; flat +0.8 ps (shift) and +1.6 ps (func), on `scan_in[65]` into its first flop (release 1.1: -4.0 ps) | as above |
 | insertion at most 600 ps (700 behind the divider) | flat core_clk 571 ps at SS, 402 ps at FF; axi_clk 484 ps | scripts/signoff/clock_insertion.py |
 | skew at most 100 ps across the hierarchy | flat core_clk spread 70 ps at SS and 63 ps at FF; boundary paths 67 ps (SS) and 76 ps (FF) | scripts/signoff/clock_skew.py |
 | tap arrivals within 15 ps | 13.2 ps (SS), 13.4 ps (FF) | scripts/signoff/tap_spread.py |
 | hold buffers under 10% of cell area | engine 7.27%, top 3.60% | scripts/signoff/hold_buffers.py |
-| SLVT at most 35% of cells | engine 20.1%, top 9.3% | scripts/signoff/slvt_share.py |
+| SLVT at most 35% of cells | engine 20.1%, top 9.2% | scripts/signoff/slvt_share.py |
 | static IR drop at most 3% (engine share 1.0%) | top 1.68%, engine 0.25% | sign-off ir |
 | no scan chain over 800 flops | engine 8 chains of 520; top 80 chains of 189 to 611, 16 of them the top's own; the shift simulation passes through all of them | scripts/signoff/scan_chains.py; `make scan-shift` |
 | outline: engine at most 13,400 um2, top at most 150,000 um2 and 1.8 to 2.2:1, channels at most 12 um | engine 13,354 um2; top 146,426 um2, 2.08:1, channels 10.008 and 11.976 um | sign-off size and goals (die area); scripts/check_floorplan.py (ratio and channels) |
@@ -70,11 +69,12 @@ way and 75 ps and 79 ps the new way.
 | RTL of both levels, `RANGE_SLOTS` = 5 | frozen from commit ca3bd7d; the outlines drawn again without an RTL change (engine 115.56 x 115.56 um, top 552.258 x 265.14 um) |
 | engine and top testbenches, mutants | pass in CI; the two engine survivors of the mutant check are caught by the engine's probe run, which CI also runs (doc/verification.rst); the top checks round-robin fairness and each engine's order |
 | engine flow | run rsp_engine 10, rebuilt identically for releases 1.0 and 1.1; `SIGNOFF PASS` (release run in 1.0, `make signoff` in 1.1) |
-| top flow | run rsp_top 17 (release 1.1), handed off without ECO; `SIGNOFF OPEN` on the aspect-ratio goal (pending, `limit:`) |
-| four-state reset simulation, scan shift simulation | `make xcheck` and `make scan-shift` pass on release 1.1's databases (all 8 engine chains and 80 top chains) |
-| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run by `make signoff` on release 1.1: all pass but flat hold (pending) |
-| hand-off views (`make handoff`) and acceptance records (`make acceptance`) | made from release 1.1 (15 views, every check passed; runs/rsp_top_17_acceptance.rst; the engine's budget SDC and the specification's budget table written again from it) |
+| top flow | run rsp_top 18: release 1.1's routed top (run rsp_top 17) with the ECO stage's threshold step (66 cells, no wire changed); `SIGNOFF OPEN` on the aspect-ratio goal (pending, `limit:`) |
+| four-state reset simulation, scan shift simulation | `make xcheck` and `make scan-shift` pass on run rsp_top 18's databases (all 8 engine chains and 80 top chains) |
+| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run by `make signoff` on run rsp_top 18: all pass |
+| hand-off views (`make handoff`) and acceptance records (`make acceptance`) | made from run rsp_top 18 (15 views, every check passed; runs/rsp_top_18_acceptance.rst, whose figures equal release 1.1's, and the port-budget check passes against the budgets written from release 1.1) |
 | release 1.1 | commit 1c449a5, runs/rsp_top_17_release.rst: engine signed off; top not signed off, on the aspect-ratio goal and flat hold |
+| run rsp_top 18 | commit b44999b, runs/rsp_top_18_threshold_eco.rst: flat hold met; the top's only open item is the aspect-ratio goal |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
 
 ## Documents
