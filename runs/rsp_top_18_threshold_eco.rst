@@ -166,5 +166,8 @@ Other results of the run
   tap arrivals, engine clock pins and boundary slacks equal run 17's figure for figure, and
   the port-budget check passed against the budgets written from run 17 (least margin
   0.1 ps).
+- ``signoff run signoff/rsp_top.toml --record`` (1,400 s) gave ``SIGNOFF OPEN rsp_top (not
+  signed off): 27 passed; open: goals`` and wrote runs/signoff.csv again, where only the
+  top's power moved (270.321 to 270.32 mW).
 - ``make rsp_top-images-final`` drew runs/images/rsp_top_18_route.png, which shows run 17's
   layout, as only thresholds changed.

@@ -35,7 +35,7 @@ release 1.0 (commit e4ee431, runs/rsp_top_15_release.rst) missed insertion (624 
 Every figure comes from run rsp_top 18 (commit b44999b, on the clone of release 1.1), read by
 `make signoff` (the sign-off command at both levels and the project's flat scripts with the
 eight engines of the same build). The engine of that build is byte-identical in its DEF to
-run rsp_engine 10's. runs/signoff.csv is recorded from release 1.1's top (run rsp_top 17).
+run rsp_engine 10's. runs/signoff.csv is recorded from run rsp_top 18 (`signoff run --record`).
 "Engine" figures are of the partition alone.
 
 | Target (specification) | Measured | Source |
