@@ -8,8 +8,9 @@
 # earlier at FF. Flat hold read -4.0 ps (shift) and -3.2 ps (func) from scan_in[65],
 # scan_in[64] and s_axi_wdata[20] into their first flops. A repair with new buffers needs
 # the router again, and on a copy of that routed top the router stopped twice with DRT-1231
-# at pins that the repair had not touched. Each of those paths runs through LVT buffers
-# only (the port's buffer and one placement buffer). An ASAP7 cell of the next slower
+# at pins that the repair had not touched. The scan inputs' paths run through two LVT
+# buffers only (the port's buffer and one placement buffer), the AXI input's through its
+# LVT port buffer and SLVT gates of the register block. An ASAP7 cell of the next slower
 # threshold (SLVT to LVT, LVT to RVT) has the same outline, pins and metal, so it takes the
 # other's place with every wire as routed; the layout changes in the threshold implant only.
 #
