@@ -4,9 +4,9 @@ Integration notes
 Blackcap-RSP is delivered as one hardened block, ``rsp_top``, with its eight reassembly
 engines (``rsp_engine``) inside. The NIC carries two ports and places one block for each.
 This page gives what the chip must provide to the block and what it may rely on. Figures
-name the run that made them. The delivered top is run rsp_top 18 (commit b44999b, 552.258 x
-265.14 um): release 1.1's routed top (run rsp_top 17, commit 1c449a5, built from a clean
-checkout) with 66 data cells of its ECO stage at a slower threshold and every wire as
+name the run that made them. The delivered top is release 1.2 (run rsp_top 18, commit
+9c5d132, 552.258 x 265.14 um), built from a clean checkout: release 1.1's routed top (run
+rsp_top 17) with 66 data cells of its ECO stage at a slower threshold and every wire as
 routed, with the square engine of run rsp_engine 10 (115.56 x 115.56 um), which signs off on
 its own. Figures of release 1.1 hold for run 18 where the threshold step changes nothing
 they measure (clock arrivals, pins, outline); some figures below were made on earlier runs
@@ -37,9 +37,10 @@ LEF, never from a copy of them. The side of each interface is the same in both.
    * - ``scan_en``, ``scan_in[79:0]``, ``scan_out[79:0]``
      - north
 
-In the LEF of run rsp_top 09 the pins on the west and east edges are on M4 and those on the
-north and south edges on M5. The block routes signals up to M7 and carries its supply on M8
-and M9.
+In the LEF of run rsp_top 18 (``make handoff``) the 518 signal pins on the west and east edges
+are on M4 and the 263 on the north and south edges on M5; VDD and VSS are on M9
+(run rsp_top 09's LEF had the same layers). The block routes signals up to M7 and carries
+its supply on M8 and M9.
 
 Clocks
 ------
@@ -276,14 +277,15 @@ On the clean checkout of release 1.1, after ``make signoff``, ``make handoff`` f
 stage up to date and wrote the 15 files in 260 seconds on three threads, and every check
 passed (``handoff: PASS 15 views at commit 1c449a5``). On the same clone pulled to b44999b
 (run rsp_top 18) it wrote them again in 190 seconds (``handoff: PASS 15 views at commit
-b44999b``).
+b44999b``), and on the clean checkout of release 1.2 in 231 seconds (``handoff: PASS 15 views
+at commit 9c5d132``).
 
 Known misses
 ------------
 
 The top is not signed off. The one open item stands in signoff/pending and the README with
-the figures of run rsp_top 18 (commit b44999b), flat with the engines of the same build. The
-delivered views were made from that build.
+the figures of release 1.2 (run rsp_top 18, commit 9c5d132), flat with the engines of the
+same build. The delivered views were made from that build.
 
 .. list-table::
    :header-rows: 1

@@ -449,15 +449,16 @@ A missing database fails the check, and ``SCAN_DATABASE`` names another one.
      - Chains
      - Result
    * - ``rsp_engine``
-     - hand-off database of release 1.1 (run rsp_engine 10's flow, rebuilt)
+     - hand-off database of release 1.2 (run rsp_engine 10's flow, rebuilt)
      - 8 of 520 flops
-     - pass, 46 s with run rsp_top 18 (release 1.1: 54 s, release 1.0: 40 s)
+     - pass, 56 s (release 1.2; release 1.1: 54 s, release 1.0: 40 s)
    * - ``rsp_top``
-     - hand-off database of run rsp_top 18 (release 1.1's route with the threshold step),
-       engines from the same build
+     - hand-off database of release 1.2 (run rsp_top 18: release 1.1's route with the
+       threshold step), engines from the same build
      - 64 of 520 flops through the engines; in the top, 1 of 189 (``axi_clk``), 4 of 610
        and 11 of 611
-     - pass, 672 s (release 1.1, run rsp_top 17: 779 s; release 1.0, run rsp_top 15: 682 s)
+     - pass, 699 s (release 1.2; release 1.1, run rsp_top 17: 779 s; release 1.0, run
+       rsp_top 15: 682 s)
 
 Runs rsp_engine 05 and rsp_top 01 (its placement, named with ``SCAN_DATABASE``) passed
 first, in 69 s and 757 s, with the top's own chains at 584 and 585 flops before they were

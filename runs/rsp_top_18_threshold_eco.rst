@@ -162,7 +162,8 @@ Other results of the run
   views at commit b44999b``).
 - ``make scan-shift`` passed on both levels: the engine's 8 chains (46 s) and the top's 80
   (672 s).
-- ``make acceptance ACCEPTANCE_RUN="rsp_top 18"`` wrote runs/rsp_top_18_acceptance.rst. Its
+- ``make acceptance ACCEPTANCE_RUN="rsp_top 18"`` wrote runs/rsp_top_18_acceptance.rst (the
+  committed copy is release 1.2's, which differs only in its commit and file dates). Its
   tap arrivals, engine clock pins and boundary slacks equal run 17's figure for figure, and
   the port-budget check passed against the budgets written from run 17 (least margin
   0.1 ps).

@@ -9,39 +9,39 @@ identical reassembly engines (`rsp_engine`, six 256x64 SRAMs each), hardened as 
 partition, under a shared top (`rsp_top`) with the dispatcher, the output arbiter and an
 AXI4-Lite register block.
 
-![Routed top, release 1.1](runs/images/rsp_top_17_small.png)
+![Routed top, release 1.2](runs/images/rsp_top_18_small.png)
 
-The routed top of release 1.1 (run rsp_top 17): eight square engines in two rows of four,
+The routed top of release 1.2 (run rsp_top 18): eight square engines in two rows of four,
 row 1 mirrored, the dispatcher and register block in the west strip, the output arbiter in
-the east strip, 552.3 x 265.1 um (2.08:1). runs/images/rsp_top_17_route.png is the larger
-picture; run rsp_top 18 changed only cell thresholds, and its picture
-(runs/images/rsp_top_18_route.png) shows the same layout.
+the east strip, 552.3 x 265.1 um (2.08:1). runs/images/rsp_top_18_route.png is the larger
+picture.
 
-**Commit b44999b (run rsp_top 18) passes every project script, flat timing included, and the
-engine is signed off; the top is not, by one locked goal that the sign-off command cannot
-judge.** Run rsp_top 18 is release 1.1's routed top (run rsp_top 17) with the ECO stage's new
-threshold step (flow/rsp_top/threshold_eco.tcl): 66 cells on input paths short of hold at
-FF went to a slower threshold, with every wire as routed, and flat hold went from -4.0 ps to
-+0.8 ps (runs/rsp_top_18_threshold_eco.rst). Its figures come from the clone of release 1.1
-(a clean checkout of 1c449a5 built from an empty build folder) pulled to b44999b, where
-`make signoff` redid only the top's ECO and hand-off stages. The engine gives `SIGNOFF PASS`.
-The top gives `SIGNOFF OPEN`: every check passes but `goals`, where the locked aspect-ratio
-goal is stated in figures that the command does not measure (signoff/pending, `limit:`).
-Release 1.1 (commit 1c449a5, runs/rsp_top_17_release.rst) missed flat hold by 4.0 ps;
-release 1.0 (commit e4ee431, runs/rsp_top_15_release.rst) missed insertion (624 ps).
+**Release 1.2 is commit 9c5d132. The engine is signed off, and every project script passes,
+flat timing included; the top is not signed off, by one locked goal that the sign-off
+command cannot judge.** A clean checkout of 9c5d132 built both levels with `make signoff`
+(runs/rsp_top_18_release.rst). The engine gives `SIGNOFF PASS`, and its `--release` run
+passes. The top gives `SIGNOFF OPEN`: every check passes but `goals`, where the locked
+aspect-ratio goal is stated in figures that the command does not measure (signoff/pending,
+`limit:`; the outline is 2.08:1 against 1.8 to 2.2). Against release 1.1 (commit 1c449a5,
+runs/rsp_top_17_release.rst), which missed flat hold by 4.0 ps, the top's ECO stage now takes
+the cells of input paths short of hold at FF to a slower threshold, with every wire as
+routed (flow/rsp_top/threshold_eco.tcl): 66 cells, and flat hold +0.8 ps
+(runs/rsp_top_18_threshold_eco.rst). Release 1.0 (commit e4ee431) missed insertion (624 ps).
 
 ## Targets and results
 
-Every figure comes from run rsp_top 18 (commit b44999b, on the clone of release 1.1), read by
-`make signoff` (the sign-off command at both levels and the project's flat scripts with the
-eight engines of the same build). The engine of that build is byte-identical in its DEF to
-run rsp_engine 10's. runs/signoff.csv is recorded from run rsp_top 18 (`signoff run --record`).
+Every figure comes from release 1.2 (run rsp_top 18, commit 9c5d132, built from a clean
+checkout), read by `make signoff` (the sign-off command at both levels and the project's flat
+scripts with the eight engines of the same build). The engine of that build is byte-identical
+in its DEF to run rsp_engine 10's. runs/signoff.csv is recorded from run rsp_top 18's first
+build (commit b44999b, on the release 1.1 clone), whose DEFs and sign-off figures release 1.2
+equals (`signoff run --record`).
 "Engine" figures are of the partition alone.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
 | 800 MHz, setup met flat at SS | engine +33.5 ps; top +59.2 ps; flat +33.5 ps | sign-off slack; scripts/signoff/flat_timing.py |
-| hold met flat at FF | engine +3.4 ps; top +4.0 ps in func and shift mode; flat +0.8 ps (shift) and +1.6 ps (func), on `scan_in[65]` into its first flop (release 1.1: -4.0 ps) | as above |
+| hold met flat at FF | engine +3.4 ps; top +4.0 ps in func and shift mode; flat +0.8 ps (shift) and +1.6 ps (func), on `scan_in[65]` into its first flop, a thin margin (release 1.1: -4.0 ps) | as above |
 | insertion at most 600 ps (700 behind the divider) | flat core_clk 571 ps at SS, 402 ps at FF; axi_clk 484 ps | scripts/signoff/clock_insertion.py |
 | skew at most 100 ps across the hierarchy | flat core_clk spread 70 ps at SS and 63 ps at FF; boundary paths 67 ps (SS) and 76 ps (FF) | scripts/signoff/clock_skew.py |
 | tap arrivals within 15 ps | 13.2 ps (SS), 13.4 ps (FF) | scripts/signoff/tap_spread.py |
@@ -68,13 +68,13 @@ way and 75 ps and 79 ps the new way.
 | protocol models (`make model`) | pass, outside CI |
 | RTL of both levels, `RANGE_SLOTS` = 5 | frozen from commit ca3bd7d; the outlines drawn again without an RTL change (engine 115.56 x 115.56 um, top 552.258 x 265.14 um) |
 | engine and top testbenches, mutants | pass in CI; the two engine survivors of the mutant check are caught by the engine's probe run, which CI also runs (doc/verification.rst); the top checks round-robin fairness and each engine's order |
-| engine flow | run rsp_engine 10, rebuilt identically for releases 1.0 and 1.1; `SIGNOFF PASS` (release run in 1.0, `make signoff` in 1.1) |
-| top flow | run rsp_top 18: release 1.1's routed top (run rsp_top 17) with the ECO stage's threshold step (66 cells, no wire changed); `SIGNOFF OPEN` on the aspect-ratio goal (pending, `limit:`) |
-| four-state reset simulation, scan shift simulation | `make xcheck` and `make scan-shift` pass on run rsp_top 18's databases (all 8 engine chains and 80 top chains) |
-| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run by `make signoff` on run rsp_top 18: all pass |
-| hand-off views (`make handoff`) and acceptance records (`make acceptance`) | made from run rsp_top 18 (15 views, every check passed; runs/rsp_top_18_acceptance.rst, whose figures equal release 1.1's, and the port-budget check passes against the budgets written from release 1.1) |
+| engine flow | run rsp_engine 10, rebuilt identically for releases 1.0, 1.1 and 1.2; `SIGNOFF PASS` (release runs in 1.0 and 1.2) |
+| top flow | run rsp_top 18 (release 1.2): run rsp_top 17's flow, whose routed top it equals, and the ECO stage's threshold step (66 cells, no wire changed); `SIGNOFF OPEN` on the aspect-ratio goal (pending, `limit:`) |
+| four-state reset simulation, scan shift simulation | `make xcheck` and `make scan-shift` pass on release 1.2's databases (all 8 engine chains and 80 top chains) |
+| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run by `make signoff` on release 1.2: all pass |
+| hand-off views (`make handoff`) and acceptance records (`make acceptance`) | made from release 1.2 (15 views, every check passed; runs/rsp_top_18_acceptance.rst, whose figures equal release 1.1's, and the port-budget check passes against the budgets written from release 1.1) |
 | release 1.1 | commit 1c449a5, runs/rsp_top_17_release.rst: engine signed off; top not signed off, on the aspect-ratio goal and flat hold |
-| run rsp_top 18 | commit b44999b, runs/rsp_top_18_threshold_eco.rst: flat hold met; the top's only open item is the aspect-ratio goal |
+| release 1.2 | commit 9c5d132, runs/rsp_top_18_release.rst (run rsp_top 18, first built at b44999b: runs/rsp_top_18_threshold_eco.rst): engine signed off and released; every project script passes; the top's one open item is the aspect-ratio goal (`limit:`) |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
 
 ## Documents
