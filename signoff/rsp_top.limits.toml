@@ -67,6 +67,6 @@ max = 150000
 
 [[goal]]
 figure = "aspect_ratio"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 1.8
 max = 2.2
