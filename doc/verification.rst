@@ -54,7 +54,9 @@ The sign-off command runs this bench on the engine's ports only, so a few places
 look inside the engine are covered by a probe run instead. ``tb/probe/run_probe.sh`` builds
 the same testbench with Verilator on the RTL, binds ``tb/probe/rsp_engine_probe.sv`` into it
 and runs the twelve runs above and one more, ``preset``. It takes about 4 minutes, almost all
-of it the build, and runs outside CI and outside the sign-off command. The probe adds:
+of it the build. CI runs it on every landing beside the sign-off checks
+(``scripts/ci.sh``) and fails when any of its runs fails, while the sign-off command never
+runs it. The probe adds:
 
 - A check on the forwarding register ``F``, bound into ``rsp_state_memory`` and judged in
   every cycle of every run. Its live bit may fall only in reset or after a setup or teardown
@@ -235,8 +237,10 @@ does.
 
 The timing figures come from OpenSTA sessions run by ``flat_sta.py``, one for each mode
 (func, shift) and corner (SS, FF). Each links the top's final netlist with the engine's
-netlist under all eight copies, reads the top's SPEF and the engine's SPEF once per copy
-(``read_spef -path u_engine_N``), and reads the top's SDC of the mode with its 5% derates.
+netlist under all eight copies and reads one SPEF in which ``stitch_spef.py`` has joined
+the top's SPEF with one copy of the engine's for each instance, every boundary net merged
+with its engine side, since the timer keeps one parasitic network per flat net. It then
+reads the top's SDC of the mode with its 5% derates.
 As in the sign-off command's own runs, the clock gate's conditional arc is dropped in a
 copy of the Liberty, and the SRAM, which has only a typical view, is derated by 10%. The
 session writes its figures to ``figures.tsv`` and the worst paths across the engine boundary
@@ -472,8 +476,9 @@ Known weaknesses
 ----------------
 
 - In the sign-off bench, counter wrap-around is never reached, and only counters 0 and 2
-  cross the 16-bit carry. Only the probe run's preset covers both, and the probe run is
-  outside CI and the sign-off command, which cannot see it.
+  cross the 16-bit carry. Only the probe run's preset covers both. CI runs the probe, but
+  the sign-off command cannot see it, so its mutant check still reports the two engine
+  survivors (Mutants).
 - Offsets within 65,535 of 2^31 are not exercised by random stimulus.
 - A round-robin wait is checked only from the moment one output port has passed the other
   for that engine. With both ports always ready they move in step and no wait is checked,
