@@ -671,8 +671,8 @@ shared pin gap and the SRAM block's east side), 30 to 50 um from the nearest lea
 so each SRAM gets a buffer beside its clock pin and each of the two groups one driver at
 its centre. The driver hangs on the net above the nearest leaf buffer, or higher up that
 branch, whichever clocks the group nearest 10 ps ahead of the registers' mean at SS, since
-the SRAMs' inputs need 50 ps of hold. Leaves are looked for through buffers only, so that
-net is never behind a clock gate. In run rsp_engine 09 all six SRAM buffers hung on one
+the SRAMs' inputs need 50 ps of hold. Leaves are looked for through buffers and inverters
+only, so that net is never behind a clock gate. In run rsp_engine 09 all six SRAM buffers hung on one
 branch net, routed over 180 um, and the far ones saw the edge about 70 ps late at FF. Pad buffers (BUFx4) between ``clk`` and the
 tree's root then bring the registers' mean arrival at SS to within half a pad of 280 ps,
 the top tree's own latency, so that the engines' registers line up with the top's.
