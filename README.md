@@ -21,8 +21,10 @@ flat timing included; the top is not signed off, by one locked goal that the sig
 command cannot judge.** A clean checkout of 9c5d132 built both levels with `make signoff`
 (runs/rsp_top_18_release.rst). The engine gives `SIGNOFF PASS`, and its `--release` run
 passes. The top gives `SIGNOFF OPEN`: every check passes but `goals`, where the locked
-aspect-ratio goal is stated in figures that the command does not measure (signoff/pending,
-`limit:`; the outline is 2.08:1 against 1.8 to 2.2). Against release 1.1 (commit 1c449a5,
+aspect-ratio goal was stated in figures that the command does not measure (it stood in
+signoff/pending under `limit:`; the outline is 2.08:1 against 1.8 to 2.2). The locked goal
+now divides `die_width_um` by `die_height_um`, which the command measures, and its pending
+row is gone, so the top's next sign-off run judges it. Against release 1.1 (commit 1c449a5,
 runs/rsp_top_17_release.rst), which missed flat hold by 4.0 ps, the top's ECO stage now takes
 the cells of input paths short of hold at FF to a slower threshold, with every wire as
 routed (flow/rsp_top/threshold_eco.tcl): 66 cells, and flat hold +0.8 ps
@@ -70,7 +72,7 @@ way and 75 ps and 79 ps the new way.
 | engine and top testbenches, mutants | pass in CI; the two engine survivors of the mutant check are caught by the engine's probe run, which CI also runs (doc/verification.rst); the top checks round-robin fairness and each engine's order |
 | engine flow | run rsp_engine 10, rebuilt identically for releases 1.0, 1.1 and 1.2; `SIGNOFF PASS` (release runs in 1.0 and 1.2) |
 | top flow | run rsp_top 18 (release 1.2): run rsp_top 17's flow, whose routed top it equals, and the ECO stage's threshold step (66 cells, no wire changed); `SIGNOFF OPEN` on the aspect-ratio goal (pending, `limit:`) |
-| four-state reset simulation, scan shift simulation | `make xcheck` and `make scan-shift` pass on release 1.2's databases (all 8 engine chains and 80 top chains) |
+| four-state reset simulation, scan shift simulation | `make xcheck` passes on release 1.2's synthesized netlists and `make scan-shift` on its databases (all 8 engine chains and 80 top chains) |
 | flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run by `make signoff` on release 1.2: all pass |
 | hand-off views (`make handoff`) and acceptance records (`make acceptance`) | made from release 1.2 (15 views, every check passed; runs/rsp_top_18_acceptance.rst, whose figures equal release 1.1's, and the port-budget check passes against the budgets written from release 1.1) |
 | release 1.1 | commit 1c449a5, runs/rsp_top_17_release.rst: engine signed off; top not signed off, on the aspect-ratio goal and flat hold |
@@ -100,20 +102,21 @@ CI).
 
     make ci
 
-`.ci/run` calls it on a clean checkout. It runs the model's and the sign-off scripts'
-tests, the lock, design, bench, mutant and coverage checks at both levels, the engine's
-probe run, the engine's flow through placement with the floorplan and scan check (which
-also holds the top's outline to its ratio and channel widths), and the early sign-off runs
-of the placed engine and the synthesized top.
+`.ci/run` calls it on a clean checkout. It runs the tests under tests/ (the reference
+model and the project's own scripts), the lock, design, bench, mutant and coverage checks
+at both levels, the engine's probe run, the engine's flow through placement with the
+floorplan and scan check (which also holds the top's outline to its ratio and channel
+widths), the top's synthesis, and the early sign-off runs of the placed engine and the
+synthesized top.
 
 ## Make targets
 
 | Target | Does |
 | --- | --- |
-| `rsp_engine-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco`, `-abstract` | engine flow by stage, restarting from the saved stage; `-eco` is the closing ECO on the routed database; `rsp_engine-build` runs them all |
-| `rsp_top-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco`, `-handoff` | top flow by stage; `-eco` is the closing ECO on the routed database, `-handoff` reads it again against the engine's abstract and writes the GDS |
+| `rsp_engine-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco`, `-abstract` | engine flow by stage, restarting from the saved stage; `-eco` is the closing ECO on the routed database; `rsp_engine-build` runs them all |
+| `rsp_top-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco`, `-handoff` | top flow by stage; `-eco` is the closing ECO on the routed database (by default a copy of it with the threshold step, `RSP_TOP_ECO_THRESHOLD` = 1) and ends with `-handoff`, which reads it again against the engine's abstract and writes the GDS; `rsp_top-build` runs them all |
 | `rsp_top-images`, `rsp_top-images-final` | pictures of the top after its clock tree and routed |
-| `signoff` | the sign-off command at both levels, then the project's own scripts (build/signoff/summary.txt) |
+| `signoff` | builds both levels first (`rsp_engine-build`, `rsp_top-build`), then runs the sign-off command at both levels and the project's own scripts (build/signoff/summary.txt); the four-state and scan shift simulations are separate targets |
 | `handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) and their manifest in build/handoff (doc/integration.rst, Views) |
 | `bench-engine`, `bench-top` | lock, design and bench checks of one level |
 | `xcheck`, `scan-shift` | four-state reset simulation, scan shift simulation |
