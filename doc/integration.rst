@@ -283,9 +283,12 @@ at commit 9c5d132``).
 Known misses
 ------------
 
-The top is not signed off. The one open item stands in signoff/pending and the README with
-the figures of release 1.2 (run rsp_top 18, commit 9c5d132), flat with the engines of the
-same build. The delivered views were made from that build.
+The top is not signed off. The one open item of release 1.2 (run rsp_top 18, commit
+9c5d132) stood in signoff/pending and stands in the README with the figures of that build,
+flat with the engines of the same build. The delivered views were made from that build.
+The locked goal has since been restated in figures that the command measures
+(``die_width_um`` and ``die_height_um``) and its pending row removed, so the top's next
+sign-off run judges it.
 
 .. list-table::
    :header-rows: 1
