@@ -13,6 +13,8 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 SIGNOFF_SCRIPTS = os.path.join(ROOT, "scripts", "signoff")
 sys.path.insert(0, SIGNOFF_SCRIPTS)
 from port_figures import read_ports  # noqa: E402
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import engine_budgets  # noqa: E402
 from sta_figures import InputError, nominal, read_session  # noqa: E402
 
 GENERATOR = "scripts/acceptance/record.py"
@@ -214,6 +216,8 @@ def main():
     parser.add_argument("--engine-results", default="build/rsp_engine/results/asap7/rsp_engine/eco")
     parser.add_argument("--flat", default="build/acceptance/flat", help="folder of the flat sessions")
     parser.add_argument("--reuse", action="store_true", help="read the sessions already in --flat")
+    parser.add_argument("--engine-budgets", default="build/acceptance/engine_budgets",
+                        help="results of scripts/acceptance/engine_budgets.py")
     parser.add_argument("--out", help="default: runs/RUN_acceptance.rst")
     arguments = parser.parse_args()
 
@@ -224,6 +228,10 @@ def main():
     out = os.path.abspath(arguments.out or os.path.join(ROOT, "runs", f"{arguments.run.replace(' ', '_')}_acceptance.rst"))
     flat = os.path.abspath(arguments.flat)
 
+    try:
+        budget_slack = engine_budgets.load(os.path.abspath(arguments.engine_budgets))
+    except InputError as error:
+        fail(str(error))
     top = level_views(os.path.abspath(arguments.top_results), "top")
     engine = level_views(os.path.abspath(arguments.engine_results), "engine")
     os.chdir(ROOT)
@@ -290,9 +298,18 @@ def main():
                 misses.append(f"{mode} {kind} at {corner}, {dict(DIRECTIONS)[direction]}: {path['slack']:.1f} ps "
                               f"(``{path['start']}`` to ``{path['end']}``)")
 
+    lines += section("Engine against its budget SDC",
+                     f"The engine of commit {budget_slack['commit']} (``{budget_slack['netlist']}`` with sign-off's "
+                     "extracted parasitics) is timed alone against its budget SDC, which replaces the planned port "
+                     "delays of each mode, by scripts/acceptance/engine_budgets.py. Each figure is the worst slack "
+                     "(ps) through the group's ports at the corner named, with the other corner's figure in "
+                     "parentheses where that is worse.", *engine_budgets.untimed_sentences(budget_slack))
+    lines += table(engine_budgets.HEADER, engine_budgets.table_rows(budget_slack))
+    misses += [f"engine against its budget SDC, {engine_budgets.miss_text(miss)}" for miss in budget_slack["misses"]]
+
     lines += section("Misses and limits of this record")
     if misses:
-        lines += ["These figures miss the specification:", ""] + [f"- {miss}" for miss in misses] + [""]
+        lines += ["These figures miss their limits:", ""] + [f"- {miss}" for miss in misses] + [""]
     else:
         lines += ["No figure here misses the specification.", ""]
     lines += textwrap.wrap(

@@ -118,7 +118,8 @@ of the placed engine and the synthesized top.
 | `bench-engine`, `bench-top` | lock, design and bench checks of one level |
 | `xcheck`, `scan-shift` | four-state reset simulation, scan shift simulation |
 | `model` | the Murphi models |
-| `acceptance`, `acceptance-budgets` | acceptance record of a top run (tap arrivals, engine clock pins, boundary slack, flat) and the engine's port budgets checked against it; `-budgets` writes the budget SDC and the specification's budget table again from the same sessions |
+| `acceptance`, `acceptance-budgets` | acceptance record of a top run (tap arrivals, engine clock pins, boundary slack, flat, and the engine's slack against its budget SDC) and the engine's port budgets checked against it; `-budgets` writes the budget SDC and the specification's budget table again from the same sessions |
+| `engine-budgets` | the signed-off engine timed alone against its budget SDC at SS and FF in both modes (build/acceptance/engine_budgets); `make acceptance` runs it first |
 
 A flow stage runs only when what it reads has changed. Each stage target (synthesis to
 final at both levels, the closing ECOs, the engine's abstract and the top's hand-off
