@@ -521,6 +521,18 @@ misses hold at FF (-0.1 ps in func mode and -1.1 ps in shift mode).
 
 .. End of the engine budget slack table
 
+Two groups miss hold against their budgets, and both misses are the 25 ps of hold margin in the
+budgets' ``-min`` values, not the engine's own timing. The result link leaves the engine from
+registers on the gated result branch, 14 ps ahead of the mean register clock, and reaches the
+pin 41 ps after it at FF, while the budget asks for 66 ps (the flat figure of 31 ps, plus the
+margin and 10 ps of hold uncertainty). Without the margin it would pass by about 0.1 ps. The scan
+inputs miss by 0.1 and 1.1 ps for the same reason. Flat timing of release 1.2 (run rsp_top 18,
+``make acceptance``) reads the engine-to-top hold at FF no lower than +6.8 ps (``u_engine_6``) and
+the top-to-engine hold no lower than +38.2 ps, with the 5% derate on every clock branch that the
+margin stands in for, so the flat result stands for the block. An integrator who closes the engine
+against the budget SDC alone will see these four misses, and should judge them by flat timing or
+take the margin out of the two ``-min`` figures.
+
 Latency
 -------
 
