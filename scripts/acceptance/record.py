@@ -305,6 +305,14 @@ def main():
                      "(ps) through the group's ports at the corner named, with the other corner's figure in "
                      "parentheses where that is worse.", *engine_budgets.untimed_sentences(budget_slack))
     lines += table(engine_budgets.HEADER, engine_budgets.table_rows(budget_slack))
+    if budget_slack["misses"]:
+        lines += textwrap.wrap(
+            "Each -min budget is the least figure that flat timing measured for its group, less 25 ps of hold "
+            "margin for the clock branches that the engine and the top do not share, so a hold miss here smaller "
+            "than that margin is the margin itself. The boundary's own hold is in the tables above (engine to top "
+            "and top to engine, hold FF), where flat timing applies the 5% derate to those branches, and that is "
+            "the figure that stands for the block (the specification's budget table gives the worst paths).",
+            100) + [""]
     misses += [f"engine against its budget SDC, {engine_budgets.miss_text(miss)}" for miss in budget_slack["misses"]]
 
     lines += section("Misses and limits of this record")
