@@ -14,6 +14,7 @@ rsp_engine,setup_slack_ns,0.033469
 rsp_engine,synth_cells,21614
 rsp_engine,timed_endpoints,18106
 rsp_engine,wire_length_um,216014
+rsp_top,aspect_ratio,2.08289
 rsp_top,bench_ack_latency_cycles,18
 rsp_top,bench_arbiter_worst_wait_grants,7
 rsp_top,bench_config_ack_latency_cycles,18
