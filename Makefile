@@ -49,6 +49,26 @@ signoff:
 	$(MAKE) rsp_top-build
 	$(PYTHON) scripts/signoff/run_all.py --signoff $(SIGNOFF)
 
+# Leakage ECO of both levels on the release's routed databases (flow/leakage_eco.tcl), then its
+# sign-off and the project's scripts on the ECO's databases, in build/signoff/summary-leakage.txt
+.PHONY: leakage signoff-leakage power-ss
+leakage:
+	$(MAKE) rsp_engine-build
+	$(MAKE) rsp_top-build
+	$(MAKE) rsp_top-leakage
+
+signoff-leakage: leakage
+	$(PYTHON) scripts/signoff/run_all.py --signoff $(SIGNOFF) --variant leakage
+
+# Power at SS of the release and of the leakage ECO, beside sign-off's TT figures (make -j4
+# power-ss runs the four side by side)
+POWER_SS_CONFIGS = rsp_engine rsp_top rsp_engine-leakage rsp_top-leakage
+power-ss: $(addprefix power-ss-,$(POWER_SS_CONFIGS))
+
+.PHONY: $(addprefix power-ss-,$(POWER_SS_CONFIGS))
+$(addprefix power-ss-,$(POWER_SS_CONFIGS)): power-ss-%:
+	$(SIGNOFF) run signoff/$*.toml -D power=SS --only power --out build/signoff/power_ss/$*
+
 -include flow/rsp_engine/flow.mk
 -include flow/rsp_top/flow.mk
 -include flow/acceptance.mk

@@ -7,10 +7,13 @@ RSP_HANDOFF_CORES ?= 3
 # Final databases of both levels and the engine views that the top was built against. A
 # clean checkout builds them first with the targets that make signoff uses; with
 # RSP_HANDOFF_BUILD empty they are taken as they stand.
-RSP_HANDOFF_TOP_RESULTS ?= $(CURDIR)/build/rsp_top/results/asap7/rsp_top/eco
-RSP_HANDOFF_ENGINE_RESULTS ?= $(CURDIR)/build/rsp_engine/results/asap7/rsp_engine/eco
-RSP_ENGINE_ABSTRACT ?= $(CURDIR)/build/rsp_engine/abstract
-RSP_HANDOFF_BUILD ?= rsp_engine-build rsp_top-build
+# RSP_HANDOFF_DATABASE = leakage hands off the leakage ECO's databases and engine views.
+RSP_HANDOFF_DATABASE ?= eco
+RSP_HANDOFF_LEAKAGE = $(filter leakage,$(RSP_HANDOFF_DATABASE))
+RSP_HANDOFF_TOP_RESULTS ?= $(CURDIR)/build/rsp_top/results/asap7/rsp_top/$(RSP_HANDOFF_DATABASE)
+RSP_HANDOFF_ENGINE_RESULTS ?= $(CURDIR)/build/rsp_engine/results/asap7/rsp_engine/$(RSP_HANDOFF_DATABASE)
+RSP_ENGINE_ABSTRACT ?= $(CURDIR)/build/rsp_engine/abstract$(if $(RSP_HANDOFF_LEAKAGE),_leakage)
+RSP_HANDOFF_BUILD ?= rsp_engine-build rsp_top-build $(if $(RSP_HANDOFF_LEAKAGE),rsp_top-leakage)
 
 RSP_HANDOFF_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(RSP_HANDOFF_CORES) FLOW_VARIANT=handoff HANDOFF_DIR=$(RSP_HANDOFF_DIR)

@@ -2,7 +2,8 @@
 # Scan shift simulation through every chain of a level's placed or routed netlist
 # Usage: scripts/run_scan_shift.sh LEVEL CHAINS   (from the repository root)
 # SCAN_DATABASE, SCAN_CHAIN_FILE and SCAN_WORK replace the level's database, chain order
-# file and work folder.
+# file and work folder. SCAN_FINAL names the final variant of every level (for example
+# leakage), which must then exist.
 set -euo pipefail
 
 level=${1:-}
@@ -56,6 +57,11 @@ pick_database() {
   local stitched=$2
   local results=build/$name/results/asap7/$name
   local candidate
+  if [[ -n ${SCAN_FINAL:-} ]]; then
+    [[ -s $results/$SCAN_FINAL/6_final.odb ]] || fail "$results/$SCAN_FINAL/6_final.odb is missing"
+    echo "$results/$SCAN_FINAL/6_final.odb"
+    return
+  fi
   for candidate in "$results/eco/6_final.odb" "$results/base/6_final.odb" "$results/base/5_route.odb"; do
     if [[ -s $candidate && $candidate -nt $stitched ]]; then
       echo "$candidate"

@@ -90,6 +90,52 @@ rsp_engine-abstract: $(RSP_ENGINE_ABSTRACT_SOURCE)
 	      ABSTRACT_DATABASE=$(RSP_ENGINE_ABSTRACT_SOURCE) ABSTRACT_DIR=$(RSP_ENGINE_ABSTRACT_DIR); \
 	  done"
 
+# Leakage recovery on the ECO'd engine, a variant of its own (leakage): cells with slack to
+# spare take a slower threshold (flow/leakage_eco.tcl), one corner and mode to a session, then
+# the flow's final report and GDS, and the views of the swapped engine in abstract_leakage.
+# The release's own stages and views stay as they are.
+RSP_ENGINE_LEAKAGE_RESULTS = $(RSP_ENGINE_ROOT)/$(RSP_ENGINE_WORK)/results/asap7/rsp_engine/leakage
+RSP_ENGINE_LEAKAGE_ABSTRACT = $(RSP_ENGINE_ROOT)/$(RSP_ENGINE_WORK)/abstract_leakage
+# Setup slack (ps) at SS that every path through a swapped cell keeps, and the slack (ps)
+# above which a round swaps, from the first round to the last
+RSP_ENGINE_LEAKAGE_FLOOR ?= 10
+RSP_ENGINE_LEAKAGE_THRESHOLDS ?= 400 250 150 100 70 50 35 25 18 14 11
+RSP_ENGINE_LEAKAGE_SESSION = "$(RSP_ENGINE_MAKE) FLOW_VARIANT=leakage run \
+  RUN_SCRIPT=$(RSP_ENGINE_ROOT)/flow/leakage_eco.tcl RUN_LOG_NAME_STEM=6_leakage_$(1)_$(2)_$(3) \
+  CORNERS=$(1) LEAKAGE_STEP=$(1)_$(2) LEAKAGE_ACTION=$(3) LEAKAGE_SETUP_FLOOR=$(RSP_ENGINE_LEAKAGE_FLOOR) \
+  LEAKAGE_THRESHOLDS='$(RSP_ENGINE_LEAKAGE_THRESHOLDS)' \
+  LEAKAGE_FUNC_SDC=$(RSP_ENGINE_ROOT)/flow/rsp_engine/leakage_func.sdc \
+  LEAKAGE_SHIFT_SDC=$(RSP_ENGINE_ROOT)/constraints/rsp_engine.shift.sdc"
+
+.PHONY: rsp_engine-leakage
+rsp_engine-leakage: rsp_engine-eco
+	+$(RSP_ENGINE_STAGE) leakage --results $(RSP_ENGINE_LEAKAGE_RESULTS) \
+	  --reads $(addprefix $(RSP_ENGINE_ECO_RESULTS)/6_final.,odb sdc spef) \
+	  --script $(RSP_ENGINE_ROOT)/flow/leakage_eco.tcl -- \
+	  "mkdir -p $(RSP_ENGINE_LEAKAGE_RESULTS)" \
+	  "for suffix in odb sdc spef; do \
+	    cp $(RSP_ENGINE_ECO_RESULTS)/6_final.\$$suffix $(RSP_ENGINE_LEAKAGE_RESULTS)/6_1_fill.\$$suffix; \
+	  done" \
+	  $(call RSP_ENGINE_LEAKAGE_SESSION,fast,func,baseline) \
+	  $(call RSP_ENGINE_LEAKAGE_SESSION,fast,shift,baseline) \
+	  $(call RSP_ENGINE_LEAKAGE_SESSION,slow,func,swap) \
+	  $(call RSP_ENGINE_LEAKAGE_SESSION,slow,shift,check) \
+	  $(call RSP_ENGINE_LEAKAGE_SESSION,slow,func,check) \
+	  $(call RSP_ENGINE_LEAKAGE_SESSION,fast,func,check) \
+	  $(call RSP_ENGINE_LEAKAGE_SESSION,fast,shift,check) \
+	  "cp $(RSP_ENGINE_LEAKAGE_RESULTS)/6_1_fill.sdc $(RSP_ENGINE_LEAKAGE_RESULTS)/6_final.sdc" \
+	  "$(RSP_ENGINE_MAKE) FLOW_VARIANT=leakage do-6_report" \
+	  "$(RSP_ENGINE_MAKE) FLOW_VARIANT=leakage do-gds"
+	+$(RSP_ENGINE_STAGE) leakage_abstract --results $(RSP_ENGINE_LEAKAGE_ABSTRACT) \
+	  --reads $(addprefix $(RSP_ENGINE_LEAKAGE_RESULTS)/6_final.,odb spef) -- \
+	  "mkdir -p $(RSP_ENGINE_LEAKAGE_ABSTRACT)" \
+	  "for corner in SS FF TT; do \
+	    $(RSP_ENGINE_MAKE) FLOW_VARIANT=leakage run \
+	      RUN_SCRIPT=$(RSP_ENGINE_ROOT)/flow/rsp_engine/abstract.tcl \
+	      RUN_LOG_NAME_STEM=abstract_\$$corner ABSTRACT_CORNER=\$$corner \
+	      ABSTRACT_DATABASE=$(RSP_ENGINE_LEAKAGE_RESULTS)/6_final.odb ABSTRACT_DIR=$(RSP_ENGINE_LEAKAGE_ABSTRACT); \
+	  done"
+
 RSP_ENGINE_IMAGE_DIR ?= $(RSP_ENGINE_ROOT)/$(RSP_ENGINE_WORK)/images
 
 rsp_engine-images: rsp_engine-place

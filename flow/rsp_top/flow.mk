@@ -218,6 +218,47 @@ rsp_top-handoff:
 	  "$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_ECO_VARIANT) do-6_report" \
 	  "$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_ECO_VARIANT) do-gds"
 
+# Leakage recovery on the top's hand-off database (eco), a variant of its own (leakage): the
+# top's own cells with slack to spare take a slower threshold (flow/leakage_eco.tcl), timed
+# with the views of the engine's leakage variant, then the flow's final report and the GDS
+# with that engine. The release's own stages stay as they are.
+RSP_TOP_LEAKAGE_RESULTS = $(RSP_TOP_WORK)/results/asap7/rsp_top/leakage
+RSP_TOP_LEAKAGE_ENGINE_VIEWS = $(addprefix $(CURDIR)/build/rsp_engine/abstract_leakage/, \
+  rsp_engine.lef rsp_engine_SS.lib rsp_engine_FF.lib rsp_engine_TT.lib)
+RSP_TOP_LEAKAGE_ENGINE_GDS = $(CURDIR)/build/rsp_engine/results/asap7/rsp_engine/leakage/6_final.gds
+RSP_TOP_LEAKAGE_ORFS = $(RSP_TOP_ORFS_ANY) FLOW_VARIANT=leakage \
+  RSP_ENGINE_ABSTRACT=$(CURDIR)/build/rsp_engine/abstract_leakage RSP_ENGINE_GDS=$(RSP_TOP_LEAKAGE_ENGINE_GDS)
+# Setup slack (ps) at SS that every path through a swapped cell keeps, and the slack (ps)
+# above which a round swaps, from the first round to the last
+RSP_TOP_LEAKAGE_FLOOR ?= 10
+RSP_TOP_LEAKAGE_THRESHOLDS ?= 400 250 150 100 70 50 35 25 18 14 11
+RSP_TOP_LEAKAGE_SESSION = "$(RSP_TOP_LEAKAGE_ORFS) run \
+  RUN_SCRIPT=$(CURDIR)/flow/leakage_eco.tcl RUN_LOG_NAME_STEM=6_leakage_$(1)_$(2)_$(3) \
+  CORNERS=$(1) LEAKAGE_STEP=$(1)_$(2) LEAKAGE_ACTION=$(3) LEAKAGE_SETUP_FLOOR=$(RSP_TOP_LEAKAGE_FLOOR) \
+  LEAKAGE_THRESHOLDS='$(RSP_TOP_LEAKAGE_THRESHOLDS)' \
+  LEAKAGE_FUNC_SDC=$(CURDIR)/constraints/rsp_top.func.sdc LEAKAGE_SHIFT_SDC=$(CURDIR)/constraints/rsp_top.shift.sdc"
+
+.PHONY: rsp_top-leakage
+rsp_top-leakage: rsp_engine-leakage
+	+$(RSP_TOP_STAGE) leakage --results $(RSP_TOP_LEAKAGE_RESULTS) \
+	  --reads $(addprefix $(RSP_TOP_ECO_RESULTS)/6_final.,odb sdc spef) $(RSP_TOP_LEAKAGE_ENGINE_VIEWS) \
+	    $(RSP_TOP_LEAKAGE_ENGINE_GDS) \
+	  --script $(CURDIR)/flow/leakage_eco.tcl -- \
+	  "mkdir -p $(RSP_TOP_LEAKAGE_RESULTS)" \
+	  "for suffix in odb sdc spef; do \
+	    cp $(RSP_TOP_ECO_RESULTS)/6_final.\$$suffix $(RSP_TOP_LEAKAGE_RESULTS)/6_1_fill.\$$suffix; \
+	  done" \
+	  $(call RSP_TOP_LEAKAGE_SESSION,fast,func,baseline) \
+	  $(call RSP_TOP_LEAKAGE_SESSION,fast,shift,baseline) \
+	  $(call RSP_TOP_LEAKAGE_SESSION,slow,func,swap) \
+	  $(call RSP_TOP_LEAKAGE_SESSION,slow,shift,check) \
+	  $(call RSP_TOP_LEAKAGE_SESSION,slow,func,check) \
+	  $(call RSP_TOP_LEAKAGE_SESSION,fast,func,check) \
+	  $(call RSP_TOP_LEAKAGE_SESSION,fast,shift,check) \
+	  "cp $(RSP_TOP_LEAKAGE_RESULTS)/6_1_fill.sdc $(RSP_TOP_LEAKAGE_RESULTS)/6_final.sdc" \
+	  "$(RSP_TOP_LEAKAGE_ORFS) do-6_report" \
+	  "$(RSP_TOP_LEAKAGE_ORFS) do-gds"
+
 # Layout picture and congestion maps of the placed top, from a global route that is not
 # kept
 .PHONY: rsp_top-congestion

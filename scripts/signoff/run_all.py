@@ -14,8 +14,8 @@ HERE = os.path.join("scripts", "signoff")
 LEVELS = ["rsp_engine", "rsp_top"]
 
 
-def odb_of(level):
-    with open(os.path.join(ROOT, "signoff", f"{level}.toml"), "rb") as config:
+def odb_of(config_name):
+    with open(os.path.join(ROOT, "signoff", f"{config_name}.toml"), "rb") as config:
         settings = tomllib.load(config)
     names = settings.get("vars", {})
 
@@ -52,7 +52,12 @@ def main():
     parser.add_argument("--out", default="build/signoff")
     parser.add_argument("--skip-command", action="store_true",
                         help="judge the levels' last runs under --out without running the command again")
+    parser.add_argument("--variant", default="",
+                        help="judge the configurations LEVEL-VARIANT (for example leakage), whose "
+                             "script rows are pending as VARIANT:KEY")
     arguments = parser.parse_args()
+    suffix = f"-{arguments.variant}" if arguments.variant else ""
+    configs = {level: level + suffix for level in LEVELS}
     out = os.path.join(ROOT, arguments.out)
     logs = os.path.join(out, "scripts")
     os.makedirs(logs, exist_ok=True)
@@ -61,6 +66,7 @@ def main():
 
     # Sign-off command at each level
     for level in LEVELS:
+        level = configs[level]
         level_out = os.path.join(arguments.out, level)
         if arguments.skip_command:
             report = os.path.join(ROOT, level_out, "report.json")
@@ -75,12 +81,14 @@ def main():
         verdict = last.split()[1] if last.startswith("SIGNOFF ") and len(last.split()) > 1 else "ERROR"
         rows.append((f"signoff {level}", verdict, last, None))
 
-    engine_odb, engine_synth = odb_of("rsp_engine")
-    top_odb, _ = odb_of("rsp_top")
+    engine_odb, engine_synth = odb_of(configs["rsp_engine"])
+    top_odb, _ = odb_of(configs["rsp_top"])
     engine_synth_odb = os.path.join(os.path.dirname(engine_synth), "1_synth.odb")
-    engine_out = os.path.join(arguments.out, "rsp_engine")
-    top_out = os.path.join(arguments.out, "rsp_top")
-    flat = os.path.join(arguments.out, "flat")
+    engine_out = os.path.join(arguments.out, configs["rsp_engine"])
+    top_out = os.path.join(arguments.out, configs["rsp_top"])
+    flat = os.path.join(arguments.out, "flat" + suffix)
+    logs = os.path.join(logs, arguments.variant) if arguments.variant else logs
+    os.makedirs(logs, exist_ok=True)
 
     # Flat sessions, then the scripts that read them
     status, last = run([python, f"{HERE}/flat_sta.py",
@@ -105,7 +113,7 @@ def main():
     for key, command in scripts:
         status, last = run([python] + command, os.path.join(logs, f"{key}.log"))
         verdict = {0: "PASS", 1: "FAIL"}.get(status, "ERROR")
-        rows.append((key, verdict, last, key))
+        rows.append((key, verdict, last, f"{arguments.variant}:{key}" if arguments.variant else key))
 
     # A miss stands open while its key is pending. A script that could not run is never open.
     pending = pending_keys()
@@ -124,7 +132,7 @@ def main():
     lines = [f"{name:24} {verdict:8} {last}" for name, verdict, last, _ in rows]
     lines += [f"pending lists {key}, which now passes: remove its row" for key in stale]
     lines.append(f"SIGNOFF SUMMARY {overall}")
-    with open(os.path.join(out, "summary.txt"), "w") as summary:
+    with open(os.path.join(out, f"summary{suffix}.txt"), "w") as summary:
         summary.write("\n".join(lines) + "\n")
     print("\n".join(lines))
     sys.exit(0 if overall in ("SIGNED OFF", "OPEN") else 1)

@@ -1,0 +1,3 @@
+# Power at the slow corner, where leakage is highest
+[power]
+corner = "SS"

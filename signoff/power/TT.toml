@@ -1,0 +1,3 @@
+# Power at the typical corner, sign-off's default
+[power]
+corner = "TT"
