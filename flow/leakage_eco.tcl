@@ -178,7 +178,8 @@ proc leakage_swap {inst master_name} {
   }
 }
 
-# Instances with a pin over its slew or capacitance limit, and the drivers of those pins' nets
+# Instances with a pin over its slew or capacitance limit, and every instance on those pins'
+# nets: a slower load has other pin capacitances too, so the miss can come from a neighbour.
 proc leakage_limit_cells {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -195,8 +196,8 @@ proc leakage_limit_cells {} {
     dict set cells [get_full_name [get_cells -of_objects $pin]] 1
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} {
-      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        dict set cells [get_full_name [get_cells -of_objects $driver]] 1
+      foreach other [get_pins -quiet -of_objects $net] {
+        dict set cells [get_full_name [get_cells -of_objects $other]] 1
       }
     }
   }
@@ -299,11 +300,9 @@ if {$action eq "swap"} {
           lappend back $name
         }
       }
-      if {[leakage_limit_count] > $limit_misses} {
-        foreach name [leakage_limit_cells] {
-          if {[dict exists $round $name] && $name ni $back} {
-            lappend back $name
-          }
+      foreach name [leakage_limit_cells] {
+        if {[dict exists $round $name] && $name ni $back} {
+          lappend back $name
         }
       }
       if {[llength $back] == 0} {

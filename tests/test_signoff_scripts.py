@@ -145,6 +145,28 @@ def test_skew_judges_the_checks_clock_share_not_clk_skew(tmp_path):
     assert "worst skew -60.0 ps (OpenSTA's clk_skew -140.0 ps)" in output and "boundary FF 60" in output
 
 
+GATING_ROW = ("path\tboundary_setup\t69.50\t198.30\t198.30\tcore_clk\tcore_clk\t"
+              "u_engine_7/u_config/cfg_rsp_valid$_SDFF_PN0_/QN\tu_cfg_bridge.u_response_gate.u_icg/{pin}\n")
+
+
+def test_skew_leaves_clock_gate_enables_out(tmp_path):
+    folder = sessions(tmp_path)
+    path = folder / "func_SS" / "figures.tsv"
+    path.write_text(path.read_text().replace("\nend\n", "\n" + GATING_ROW.format(pin="ENA") + "end\n"))
+    status, output = run("clock_skew.py", folder)
+    assert status == 0, output
+    assert "boundary SS 198" not in output
+
+
+def test_skew_fails_on_the_same_path_into_a_register(tmp_path):
+    folder = sessions(tmp_path)
+    path = folder / "func_SS" / "figures.tsv"
+    path.write_text(path.read_text().replace("\nend\n", "\n" + GATING_ROW.format(pin="D") + "end\n"))
+    status, output = run("clock_skew.py", folder)
+    assert status == 1, output
+    assert "boundary SS 198" in output
+
+
 def test_tap_spread_fails_on_a_late_tap(tmp_path):
     folder = sessions(tmp_path)
     edit(folder, "func_FF", "htree_tap_4\tcore_clk\t165.51\t182.93", "htree_tap_4\tcore_clk\t175.98\t194.50")

@@ -239,7 +239,7 @@ RSP_TOP_LEAKAGE_SESSION = "$(RSP_TOP_LEAKAGE_ORFS) run \
   LEAKAGE_FUNC_SDC=$(CURDIR)/constraints/rsp_top.func.sdc LEAKAGE_SHIFT_SDC=$(CURDIR)/constraints/rsp_top.shift.sdc"
 
 .PHONY: rsp_top-leakage
-rsp_top-leakage: rsp_engine-leakage
+rsp_top-leakage: rsp_engine-leakage rsp_top-routing-view
 	+$(RSP_TOP_STAGE) leakage --results $(RSP_TOP_LEAKAGE_RESULTS) \
 	  --reads $(addprefix $(RSP_TOP_ECO_RESULTS)/6_final.,odb sdc spef) $(RSP_TOP_LEAKAGE_ENGINE_VIEWS) \
 	    $(RSP_TOP_LEAKAGE_ENGINE_GDS) \

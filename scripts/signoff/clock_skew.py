@@ -18,6 +18,13 @@ KEY = "clock_skew_hierarchy"
 LIMIT_PS = 100.0
 
 
+def gating_check(path):
+    """A clock gate's enable (ENA of ASAP7's ICG cells) is checked against the gate's own clock
+    pin, which stands ahead of the registers that the gate feeds by design, so its path is no
+    register path."""
+    return path["end"].endswith("/ENA")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     session_arguments(parser, ["func"], ["SS", "FF"])
@@ -55,7 +62,7 @@ def main():
             if not session.engines:
                 continue
             paths = [path for path in session.paths.get("boundary_setup", []) + session.paths.get("boundary_hold", [])
-                     if register_to_register(path)]
+                     if register_to_register(path) and not gating_check(path)]
             if not paths:
                 raise InputError(f"{name}: no path between registers crosses the engine boundary")
             path = max(paths, key=lambda row: abs(row["skew"]))

@@ -123,6 +123,14 @@ synthesized top.
 | `model` | the Murphi models |
 | `acceptance`, `acceptance-budgets` | acceptance record of a top run (tap arrivals, engine clock pins, boundary slack, flat, and the engine's slack against its budget SDC) and the engine's port budgets checked against it; `-budgets` writes the budget SDC and the specification's budget table again from the same sessions |
 | `engine-budgets` | the signed-off engine timed alone against its budget SDC at SS and FF in both modes (build/acceptance/engine_budgets); `make acceptance` runs it first |
+| `rsp_engine-leakage`, `rsp_top-leakage` | the leakage ECO of each level on the release's routed database (variant `leakage`, flow/leakage_eco.tcl): cells with setup to spare move to a slower threshold with every placement and wire kept; the engine's step also writes its views in build/rsp_engine/abstract_leakage, and the top's is timed and streamed with them |
+| `leakage`, `signoff-leakage` | both levels' release builds and then their leakage ECOs; `signoff-leakage` adds the sign-off command on `signoff/rsp_engine-leakage.toml` and `signoff/rsp_top-leakage.toml` and the project's scripts on the ECO's databases (build/signoff/summary-leakage.txt) |
+| `power-ss` | power at SS (`-D power=SS`) of the release and of the leakage ECO at both levels, beside sign-off's TT figures (build/signoff/power_ss); `make -j4 power-ss` runs the four at once |
+
+With `RSP_HANDOFF_DATABASE=leakage`, `make handoff` delivers the leakage ECO's databases and
+engine views, and with `ACCEPTANCE_DATABASE=leakage` `make acceptance` records the ECO's top
+(flat sessions in build/acceptance/flat-leakage). `SCAN_FINAL=leakage make scan-shift` and
+`XCHECK_ENGINE_NETLIST`, `XCHECK_TOP_NETLIST` run the simulations on other netlists.
 
 A flow stage runs only when what it reads has changed. Each stage target (synthesis to
 final at both levels, the closing ECOs, the engine's abstract and the top's hand-off
