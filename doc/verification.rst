@@ -272,7 +272,11 @@ the early and the late arrival, which removes the derates.
        adds, so the session takes the launch clock's early arrival less the check's
        required time before the hold time (engine 6's result path of release 1.0 at SS:
        launch 517.2 ps, capture 607.3 ps, 10 ps uncertainty, 25.5 ps credit; -74.6 ps,
-       where ``clk_skew`` reads -125.6 ps). Both figures are printed; the first is judged
+       where ``clk_skew`` reads -125.6 ps). Both figures are printed; the first is judged.
+       A clock gate's enable (``ENA``) is no register: its check is against the gate's own
+       clock pin, ahead of the registers it feeds by design, so those paths are left out.
+       The paths judged are those the flat sessions keep, the 20 worst by slack of each
+       check; a run with every boundary path kept finds a worse one (README)
    * - ``tap_spread``
      - ``tap_spread.py``
      - Output arrivals of ``htree_tap_0`` to ``htree_tap_8``, 15 ps. Tap ``N`` must drive

@@ -318,9 +318,10 @@ is the global router's, and area is the standard-cell area without macros.
      - 0 (router); sign-off drc and routing pass
      - 6,146.6 (sign-off)
      - :doc:`rsp_top_17_release`
-   * - rsp_top 18 (release 1.2)
+   * - rsp_top 18 (releases 1.2 and 1.3)
      - top
-     - b44999b, on the clone of release 1.1; 9c5d132 from a clean checkout, the same DEFs
+     - b44999b, on the clone of release 1.1; 9c5d132 from a clean checkout, the same DEFs;
+       b32595e on that build, nothing rebuilt (release 1.3, both levels signed off)
      - run 17's routed top with the ECO stage's threshold step: 66 input-path cells to a
        slower threshold, every wire as routed; make signoff, hand-off, acceptance
      - +59.2 (sign-off); +33.5 flat
@@ -329,7 +330,8 @@ is the global router's, and area is the standard-cell area without macros.
      - 0 (run 17's route)
      - 0 (run 17's route); sign-off drc and routing pass
      - 6,146.6 (sign-off)
-     - :doc:`rsp_top_18_threshold_eco`, :doc:`rsp_top_18_release`
+     - :doc:`rsp_top_18_threshold_eco`, :doc:`rsp_top_18_release`,
+       :doc:`rsp_top_18_release_1_3`
    * - rsp_top 12
      - top
      - 667d0c0
