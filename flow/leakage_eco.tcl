@@ -2,13 +2,14 @@
 #
 # An ASAP7 cell of the next slower threshold (SLVT to LVT, LVT to RVT) has the same outline,
 # pins and metal as the faster one, so the swap changes the threshold implant only and every
-# wire stays as routed. Sequential cells and every cell on a clock net (trunk, H-tree, tree
-# buffers, clock gates, the divider) keep their masters, so the clock arrivals do not move.
+# wire stays as routed. Sequential cells, every cell on a clock net (trunk, H-tree, tree
+# buffers, clock gates, the divider) and every cell on a port's net keep their masters, so
+# the clock arrivals and the loads that the level above sees do not move.
 #
 # One session a corner and mode (LEAKAGE_STEP), on the routed database's extracted
 # parasitics:
-#   slow_func    at SS (LEAKAGE_ACTION = swap), cells whose worst setup slack is above a falling threshold are
-#                swapped round by round; a swapped cell that leaves a path under
+#   slow_func    at SS (LEAKAGE_ACTION = swap), cells whose worst setup slack is above a
+#                falling threshold are swapped round by round; a swapped cell that leaves a path under
 #                LEAKAGE_SETUP_FLOOR (ps), or a pin over its slew or capacitance limit, is
 #                put back;
 #   slow_shift,  at SS, the same floor and limits through every swapped cell, in a session
@@ -130,7 +131,9 @@ proc leakage_slower {master_name} {
 }
 
 # Cells that may change threshold: combinational standard cells with an output, on no clock
-# net and not marked do-not-touch
+# net and on no net of a port, and not marked do-not-touch. A port's load is the level above's:
+# the engine alone sees 4 fF on cfg_rsp_data[44], but at the top its slower driver gave the
+# top's long net 334 ps of slew at SS against the 320 ps limit.
 proc leakage_cells {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -139,20 +142,20 @@ proc leakage_cells {} {
       continue
     }
     set outputs 0
-    set on_clock 0
+    set kept 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL"} {
         continue
       }
-      if {[$net getSigType] eq "CLOCK"} {
-        set on_clock 1
+      if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+        set kept 1
       }
       if {[$iterm isOutputSignal]} {
         incr outputs
       }
     }
-    if {$outputs > 0 && !$on_clock} {
+    if {$outputs > 0 && !$kept} {
       lappend found $inst
     }
   }
