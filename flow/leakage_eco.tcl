@@ -145,7 +145,7 @@ proc leakage_cells {} {
     set kept 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL"} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
       if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
