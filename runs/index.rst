@@ -332,6 +332,18 @@ is the global router's, and area is the standard-cell area without macros.
      - 6,146.6 (sign-off)
      - :doc:`rsp_top_18_threshold_eco`, :doc:`rsp_top_18_release`,
        :doc:`rsp_top_18_release_1_3`
+   * - rsp_top 19 with rsp_engine 11 (release 1.4)
+     - both
+     - ea71cd8, on a fresh clone over release 1.3's build
+     - leakage ECO: 6,517 engine and 8,424 top cells to a slower threshold in place; leakage
+       at TT 0.8641 to 0.8210 mW (engine), 0.1437 to 0.1045 mW (top); goals of 60% missed
+     - +10.0 engine, +10.4 top (sign-off); flat +2.5
+     - 0
+     - +3.4 engine, +4.0 top (sign-off); flat +0.8 (shift FF)
+     - 0 (run 18's route)
+     - 0 (frozen: no net rerouted); sign-off drc and routing pass
+     - 6,146.6 (sign-off)
+     - :doc:`rsp_top_19_leakage`
    * - rsp_top 12
      - top
      - 667d0c0

@@ -14,6 +14,21 @@ rsp_engine,setup_slack_ns,0.033469
 rsp_engine,synth_cells,21614
 rsp_engine,timed_endpoints,18106
 rsp_engine,wire_length_um,216014
+rsp_engine-leakage,bench_engine_idle_latency_cycles,12
+rsp_engine-leakage,bench_engine_issue_interval_cycles,8
+rsp_engine-leakage,bench_engine_rate_msps,100
+rsp_engine-leakage,cell_area_um2,3622.9
+rsp_engine-leakage,core_area_um2,13105.7
+rsp_engine-leakage,die_area_um2,13354.1
+rsp_engine-leakage,excepted_endpoints,0
+rsp_engine-leakage,exceptions,2
+rsp_engine-leakage,hold_slack_ns,0.003403
+rsp_engine-leakage,period_ns,1.25
+rsp_engine-leakage,power_mw,32.9136
+rsp_engine-leakage,setup_slack_ns,0.010017
+rsp_engine-leakage,synth_cells,21614
+rsp_engine-leakage,timed_endpoints,18106
+rsp_engine-leakage,wire_length_um,216014
 rsp_top,aspect_ratio,2.08289
 rsp_top,bench_ack_latency_cycles,18
 rsp_top,bench_arbiter_worst_wait_grants,7
@@ -37,3 +52,26 @@ rsp_top,setup_slack_ns,0.059151
 rsp_top,synth_cells,25681
 rsp_top,timed_endpoints,41174
 rsp_top,wire_length_um,939872
+rsp_top-leakage,aspect_ratio,2.08289
+rsp_top-leakage,bench_ack_latency_cycles,18
+rsp_top-leakage,bench_arbiter_worst_wait_grants,7
+rsp_top-leakage,bench_config_ack_latency_cycles,18
+rsp_top-leakage,bench_config_rate_msps,800
+rsp_top-leakage,bench_random_rate_msps,652.5
+rsp_top-leakage,bench_segment_rate_msps,800
+rsp_top-leakage,bench_steady_end_ns,12173.8
+rsp_top-leakage,bench_steady_start_ns,4673.8
+rsp_top-leakage,bench_train_rate_msps,800
+rsp_top-leakage,cell_area_um2,6146.59
+rsp_top-leakage,core_area_um2,145842
+rsp_top-leakage,die_area_um2,146426
+rsp_top-leakage,excepted_endpoints,8
+rsp_top-leakage,exceptions,6
+rsp_top-leakage,hold_slack_ns,0.003953
+rsp_top-leakage,max_delays_ns,1.25
+rsp_top-leakage,period_ns,1.25
+rsp_top-leakage,power_mw,269.114
+rsp_top-leakage,setup_slack_ns,0.010425
+rsp_top-leakage,synth_cells,25681
+rsp_top-leakage,timed_endpoints,41174
+rsp_top-leakage,wire_length_um,939872

@@ -33,6 +33,22 @@ judges only the 20 worst paths by slack and passes (Targets and results). Releas
 open on the old goal; release 1.1 (commit 1c449a5) missed flat hold by 4.0 ps and release 1.0
 (commit e4ee431) missed insertion (624 ps).
 
+**Release 1.4 (commit ea71cd8) adds a leakage ECO on release 1.3's routed databases**
+(runs/rsp_top_19_leakage.rst): 6,517 engine cells and 8,424 top cells moved to a slower
+threshold in place, every placement, wire and via kept (sign-off's frozen check: only
+`cells_resized`). Leakage at TT fell from 0.8641 to 0.8210 mW in the engine and from 0.1437 to
+0.1045 mW in the top's own cells (at SS, 1.4111 to 1.1407 and 1.0772 to 0.8012 mW); total power
+from 33.05 to 32.91 mW and from 270.32 to 269.11 mW. The job's 60% leakage goals are missed and
+stay pending: the engine's SRAMs alone leak 89.5% of its release figure, and the top's clock tree
+and flops, which the ECO keeps, 68%. Both leakage configurations are therefore `SIGNOFF OPEN`
+(goals, and the top's `levels` on the engine's verdict); every other check passes, and no
+`--release` run was made on them. The ECO's top also takes more of the boundary than the
+hand-off budget SDC allows (`make acceptance`: 380 pin figures over, worst 167.7 ps on
+`cfg_rsp_valid`), while flat timing passes (setup +2.5 ps, hold +0.8 ps). The skew script fails
+on the ECO (134 ps on one engine-to-top path, pending): no clock cell moved, and release 1.3 has
+the same arrivals, beyond the 20 paths that the script judges. **The handed-off database stays release 1.3's**
+(`make handoff`); `make handoff RSP_HANDOFF_DATABASE=leakage` delivers the ECO's.
+
 ## Targets and results
 
 Every figure comes from release 1.3 (commit b32595e, run rsp_top 18 with run rsp_engine 10,
@@ -86,6 +102,7 @@ way and 75 ps and 79 ps the new way.
 | release 1.1 | commit 1c449a5, runs/rsp_top_17_release.rst: engine signed off; top not signed off, on the aspect-ratio goal and flat hold |
 | release 1.2 | commit 9c5d132, runs/rsp_top_18_release.rst (run rsp_top 18, first built at b44999b: runs/rsp_top_18_threshold_eco.rst): engine signed off and released; every project script passes; the top's one open item was the aspect-ratio goal (`limit:`) |
 | release 1.3 | commit b32595e, runs/rsp_top_18_release_1_3.rst: both levels signed off and released (`SIGNOFF PASS`, `--release` passing), every project script passes; the same build as release 1.2 |
+| release 1.4 (leakage ECO, runs rsp_engine 11 and rsp_top 19) | commit ea71cd8, runs/rsp_top_19_leakage.rst: release 1.3's `make signoff` again `SIGNED OFF` on the same build; `make leakage` and the leakage configurations `SIGNOFF OPEN` on the 60% leakage goals (pending, unreachable within the ECO's rules); hand-off, xcheck and scan-shift pass on the ECO's databases; acceptance fails its port-budget check (listed) |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
 
 ## Documents
