@@ -55,6 +55,29 @@ The check was seen to fail once on a bad input: with a baseline file of 50.0 ps,
 session stops with ``[ERROR FLW-0832] Hold at FF in func mode is 1.5 ps after the leakage
 swaps (50.0 ps at the start).``
 
+Build
+-----
+
+Release 1.4 was built on a fresh clone whose build folder holds hard links to release 1.3's
+(the clean checkout of release 1.2), so ``make -n rsp_engine-build rsp_top-build`` read all 18
+stages as up to date and nothing of release 1.3 was rebuilt::
+
+   make signoff                                   # release 1.3's design: SIGNOFF SUMMARY SIGNED OFF
+   make leakage                                   # at ea71cd8, 1,419 s
+   signoff run signoff/rsp_engine-leakage.toml --record --out build/signoff/rsp_engine-leakage
+   signoff run signoff/rsp_top-leakage.toml --record --out build/signoff/rsp_top-leakage
+   python3 scripts/signoff/run_all.py --skip-command --variant leakage
+   make -j2 power-ss
+   make handoff RSP_HANDOFF_DATABASE=leakage ...; SCAN_FINAL=leakage make scan-shift; make xcheck ...
+   make acceptance ACCEPTANCE_DATABASE=leakage ACCEPTANCE_RUN="rsp_top 19"
+
+``make signoff`` started at ef22c0c and the clone was pulled to ea71cd8 while it ran; the two
+commits differ in flow/leakage_eco.tcl only, which no release stage or check reads. The
+leakage chain was started twice before: at ef22c0c it was stopped once the top's slew miss
+through the engine's port driver was found, and at d7d93b9 once the port rule was seen to keep
+every cell (the supply nets have ports). ``make -n rsp_top-leakage`` at the record's commit
+reads every leakage stage as up to date.
+
 Results
 -------
 
