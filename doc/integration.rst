@@ -12,7 +12,11 @@ routed, with the square engine of run rsp_engine 10 (115.56 x 115.56 um), which 
 its own. Figures of release 1.1 hold for run 18 where the threshold step changes nothing
 they measure (clock arrivals, pins, outline); some figures below were made on earlier runs
 and say so. Both levels are signed off at release 1.3; one skew figure is missed on a path
-that the project's skew script does not judge (Known misses below).
+that the project's skew script does not judge (Known misses below). Release 1.4 adds a leakage ECO
+of both levels (runs/rsp_top_19_leakage.rst) that is not signed off, on its own leakage goals:
+its databases come with ``make handoff RSP_HANDOFF_DATABASE=leakage``, and its top takes more
+of the boundary than the engine's budget SDC allows, so an integrator who takes them closes the
+engines by flat timing.
 
 Outline and pins
 ----------------
