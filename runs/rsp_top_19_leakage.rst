@@ -226,7 +226,8 @@ is no new skew: the ECO moves no clock cell, and the path's clock arrivals are r
 It entered the 20 worst boundary paths that the script judges because its slack fell, and a
 run of release 1.3 that keeps every boundary path reads 135.4 ps on another engine-to-top path
 (runs/rsp_top_18_release_1_3.rst). It stands in signoff/pending as
-``leakage:clock_skew_hierarchy``. The first leakage trial also showed a clock-gate enable
+``leakage:clock_skew_hierarchy``; with that row, the same command at commit 6462bed ends
+``SIGNOFF SUMMARY OPEN`` (every other script as above). The first leakage trial also showed a clock-gate enable
 (``u_cfg_bridge.u_response_gate``) at 198 ps, which the script now leaves out, as the
 verification plan's register paths do.
 
