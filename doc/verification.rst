@@ -275,8 +275,10 @@ the early and the late arrival, which removes the derates.
        where ``clk_skew`` reads -125.6 ps). Both figures are printed; the first is judged.
        A clock gate's enable (``ENA``) is no register: its check is against the gate's own
        clock pin, ahead of the registers it feeds by design, so those paths are left out.
-       The paths judged are those the flat sessions keep, the 20 worst by slack of each
-       check; a run with every boundary path kept finds a worse one (README)
+       The paths judged are those the flat sessions keep: the worst path into every
+       boundary endpoint of each check (``flat_sta.py --paths``, 1,000,000 by default).
+       Until release 1.5 the sessions kept the 20 worst by slack, and the script passed
+       releases 1.2 to 1.4 while a path outside them reads 135.4 ps (README)
    * - ``tap_spread``
      - ``tap_spread.py``
      - Output arrivals of ``htree_tap_0`` to ``htree_tap_8``, 15 ps. Tap ``N`` must drive

@@ -67,7 +67,7 @@ def main():
                 raise InputError(f"{name}: no path between registers crosses the engine boundary")
             path = max(paths, key=lambda row: abs(row["skew"]))
             print(f"{name} boundary paths: worst skew {path['skew']:.1f} ps (OpenSTA's clk_skew "
-                  f"{path['timer_skew']:.1f} ps), {path['start']} -> {path['end']}")
+                  f"{path['timer_skew']:.1f} ps) of {len(paths)} judged, {path['start']} -> {path['end']}")
             figures.append(f"boundary {session.corner} {abs(path['skew']):.0f}")
             if abs(path["skew"]) > arguments.limit:
                 misses.append(f"boundary skew at {session.corner}")

@@ -91,7 +91,11 @@ def main():
                         help="0 times the top alone, for example the engine as its own top")
     parser.add_argument("--engine-clock", default="clk")
     parser.add_argument("--taps", default="htree_tap_*")
-    parser.add_argument("--paths", type=int, default=20, help="boundary paths kept per check")
+    # Every boundary endpoint's worst path by default: the skew script judges the paths kept,
+    # and with the 20 worst by slack it passed release 1.3, whose 135.4 ps path at SS was not
+    # among them.
+    parser.add_argument("--paths", type=int, default=1000000,
+                        help="boundary paths kept per check, the worst one into each endpoint")
     parser.add_argument("--extra", help="Tcl file that every session sources after its own figures")
     parser.add_argument("--threads", type=int, default=2, help="threads of each session, two sessions at a time")
     parser.add_argument("--out", required=True)
