@@ -100,9 +100,13 @@ RSP_ENGINE_LEAKAGE_ABSTRACT = $(RSP_ENGINE_ROOT)/$(RSP_ENGINE_WORK)/abstract_lea
 # above which a round swaps, from the first round to the last
 RSP_ENGINE_LEAKAGE_FLOOR ?= 10
 RSP_ENGINE_LEAKAGE_THRESHOLDS ?= 400 250 150 100 70 50 35 25 18 14 11
+# 1: registers may swap too (they are the clock tree's sinks, not its cells); 0: the first
+# attempt of release 1.4, combinational cells only
+RSP_ENGINE_LEAKAGE_FLOPS ?= 1
 RSP_ENGINE_LEAKAGE_SESSION = "$(RSP_ENGINE_MAKE) FLOW_VARIANT=leakage run \
   RUN_SCRIPT=$(RSP_ENGINE_ROOT)/flow/leakage_eco.tcl RUN_LOG_NAME_STEM=6_leakage_$(1)_$(2)_$(3) \
   CORNERS=$(1) LEAKAGE_STEP=$(1)_$(2) LEAKAGE_ACTION=$(3) LEAKAGE_SETUP_FLOOR=$(RSP_ENGINE_LEAKAGE_FLOOR) \
+  LEAKAGE_FLOPS=$(RSP_ENGINE_LEAKAGE_FLOPS) \
   LEAKAGE_THRESHOLDS='$(RSP_ENGINE_LEAKAGE_THRESHOLDS)' \
   LEAKAGE_FUNC_SDC=$(RSP_ENGINE_ROOT)/flow/rsp_engine/leakage_func.sdc \
   LEAKAGE_SHIFT_SDC=$(RSP_ENGINE_ROOT)/constraints/rsp_engine.shift.sdc"
@@ -119,6 +123,8 @@ rsp_engine-leakage: rsp_engine-eco
 	  $(call RSP_ENGINE_LEAKAGE_SESSION,fast,func,baseline) \
 	  $(call RSP_ENGINE_LEAKAGE_SESSION,fast,shift,baseline) \
 	  $(call RSP_ENGINE_LEAKAGE_SESSION,slow,func,swap) \
+	  $(call RSP_ENGINE_LEAKAGE_SESSION,fast,func,hold) \
+	  $(call RSP_ENGINE_LEAKAGE_SESSION,fast,shift,hold) \
 	  $(call RSP_ENGINE_LEAKAGE_SESSION,slow,shift,check) \
 	  $(call RSP_ENGINE_LEAKAGE_SESSION,slow,func,check) \
 	  $(call RSP_ENGINE_LEAKAGE_SESSION,fast,func,check) \

@@ -232,17 +232,30 @@ RSP_TOP_LEAKAGE_ORFS = $(RSP_TOP_ORFS_ANY) FLOW_VARIANT=leakage \
 # above which a round swaps, from the first round to the last
 RSP_TOP_LEAKAGE_FLOOR ?= 10
 RSP_TOP_LEAKAGE_THRESHOLDS ?= 400 250 150 100 70 50 35 25 18 14 11
+# 1: registers may swap too; 0: the first attempt of release 1.4, combinational cells only
+RSP_TOP_LEAKAGE_FLOPS ?= 1
+# The engine's port budgets (constraints/rsp_engine.budget.sdc), which the top's time at each
+# engine pin keeps: a swap may bring a pin's margin down to the guard (ps), and a pin that
+# starts under it may not lose any. The top's session times the engine's pin, not the gate
+# behind it, and counts the engine's registers' mean clock from the engine's clock pin; on
+# release 1.3 its margins differed from the acceptance check's flat figures by -11.7 to
+# +17.3 ps (the most on cfg_rsp_data, whose drivers sit inside the engine), so the guard is 20.
+RSP_TOP_LEAKAGE_BUDGET_GUARD ?= 20
+RSP_TOP_LEAKAGE_ENGINE_RESULTS = $(CURDIR)/build/rsp_engine/results/asap7/rsp_engine/leakage
 RSP_TOP_LEAKAGE_SESSION = "$(RSP_TOP_LEAKAGE_ORFS) run \
   RUN_SCRIPT=$(CURDIR)/flow/leakage_eco.tcl RUN_LOG_NAME_STEM=6_leakage_$(1)_$(2)_$(3) \
   CORNERS=$(1) LEAKAGE_STEP=$(1)_$(2) LEAKAGE_ACTION=$(3) LEAKAGE_SETUP_FLOOR=$(RSP_TOP_LEAKAGE_FLOOR) \
-  LEAKAGE_THRESHOLDS='$(RSP_TOP_LEAKAGE_THRESHOLDS)' \
+  LEAKAGE_THRESHOLDS='$(RSP_TOP_LEAKAGE_THRESHOLDS)' LEAKAGE_FLOPS=$(RSP_TOP_LEAKAGE_FLOPS) \
+  LEAKAGE_BUDGET_SDC=$(CURDIR)/constraints/rsp_engine.budget.sdc \
+  LEAKAGE_BUDGET_GUARD=$(RSP_TOP_LEAKAGE_BUDGET_GUARD) LEAKAGE_ENGINE_RESULTS=$(RSP_TOP_LEAKAGE_ENGINE_RESULTS) \
   LEAKAGE_FUNC_SDC=$(CURDIR)/constraints/rsp_top.func.sdc LEAKAGE_SHIFT_SDC=$(CURDIR)/constraints/rsp_top.shift.sdc"
 
 .PHONY: rsp_top-leakage
 rsp_top-leakage: rsp_engine-leakage rsp_top-routing-view
 	+$(RSP_TOP_STAGE) leakage --results $(RSP_TOP_LEAKAGE_RESULTS) \
 	  --reads $(addprefix $(RSP_TOP_ECO_RESULTS)/6_final.,odb sdc spef) $(RSP_TOP_LEAKAGE_ENGINE_VIEWS) \
-	    $(RSP_TOP_LEAKAGE_ENGINE_GDS) \
+	    $(RSP_TOP_LEAKAGE_ENGINE_GDS) constraints/rsp_engine.budget.sdc \
+	    $(addprefix $(RSP_TOP_LEAKAGE_ENGINE_RESULTS)/6_1_leakage_register_clock_,func.txt shift.txt) \
 	  --script $(CURDIR)/flow/leakage_eco.tcl -- \
 	  "mkdir -p $(RSP_TOP_LEAKAGE_RESULTS)" \
 	  "for suffix in odb sdc spef; do \
@@ -250,7 +263,11 @@ rsp_top-leakage: rsp_engine-leakage rsp_top-routing-view
 	  done" \
 	  $(call RSP_TOP_LEAKAGE_SESSION,fast,func,baseline) \
 	  $(call RSP_TOP_LEAKAGE_SESSION,fast,shift,baseline) \
+	  $(call RSP_TOP_LEAKAGE_SESSION,slow,func,baseline) \
+	  $(call RSP_TOP_LEAKAGE_SESSION,slow,shift,baseline) \
 	  $(call RSP_TOP_LEAKAGE_SESSION,slow,func,swap) \
+	  $(call RSP_TOP_LEAKAGE_SESSION,fast,func,hold) \
+	  $(call RSP_TOP_LEAKAGE_SESSION,fast,shift,hold) \
 	  $(call RSP_TOP_LEAKAGE_SESSION,slow,shift,check) \
 	  $(call RSP_TOP_LEAKAGE_SESSION,slow,func,check) \
 	  $(call RSP_TOP_LEAKAGE_SESSION,fast,func,check) \
