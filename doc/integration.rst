@@ -11,12 +11,18 @@ rsp_top 17) with 66 data cells of its ECO stage at a slower threshold and every 
 routed, with the square engine of run rsp_engine 10 (115.56 x 115.56 um), which signs off on
 its own. Figures of release 1.1 hold for run 18 where the threshold step changes nothing
 they measure (clock arrivals, pins, outline); some figures below were made on earlier runs
-and say so. Both levels are signed off at release 1.3; one skew figure is missed on a path
-that the project's skew script does not judge (Known misses below). Release 1.4 adds a leakage ECO
-of both levels (runs/rsp_top_19_leakage.rst) that is not signed off, on its own leakage goals:
-its databases come with ``make handoff RSP_HANDOFF_DATABASE=leakage``, and its top takes more
-of the boundary than the engine's budget SDC allows, so an integrator who takes them closes the
-engines by flat timing.
+and say so. Both levels are signed off at release 1.3; the skew target is missed on one
+engine-to-top path, which the project's skew script judges since commit f2f63c6 (Known misses
+below). Release 1.5 adds the leakage ECO of both levels (runs/rsp_top_20_leakage.rst; release
+1.4's first build of it is replaced): the same metal, with 10,633 engine cells and 16,946 top
+cells, registers among them, at a slower threshold. It is not signed off, since the engine's
+own leakage goal is out of reach (its SRAMs), but every other check passes, the top keeps the
+engine's port budgets (``make acceptance``, least margin 0.2 ps) and the top's own leakage is 58% of
+release 1.3's. Its databases come with ``make handoff RSP_HANDOFF_DATABASE=leakage``. The
+engine's clock-to-output and setup times change with its slower registers, so an integrator
+who takes the ECO's engine takes its Liberty views with it (build/rsp_engine/abstract_leakage);
+its pins, outline, clock pin and the tap arrivals do not move (each engine's mean register
+clock moves by 0.1 ps).
 
 Outline and pins
 ----------------
@@ -300,8 +306,8 @@ aspect-ratio goal, is judged now that the locked goal divides ``die_width_um`` b
    * - Miss
      - Figure
      - Limit
-   * - skew across the hierarchy, one engine-to-top path (found by a flat run with every
-       boundary path kept; the skew script judges the 20 worst by slack and passes)
+   * - skew across the hierarchy, one engine-to-top path (the skew script, which since
+       commit f2f63c6 judges the worst path into every boundary endpoint; pending)
      - 135.4 ps at SS, ``u_engine_2/u_output_queue/result_free`` into
        ``u_out_arbiter/g_engine[2].beat_first``, slack positive
      - 100 ps
@@ -309,9 +315,9 @@ aspect-ratio goal, is judged now that the locked goal divides ``die_width_um`` b
 Every check of the sign-off command passes on the top's run in ``make signoff``, among them
 setup (+59.2 ps), hold in both modes (+4.0 ps at FF), slew and capacitance, drc, lvs,
 routing and IR drop (1.68%). Flat setup (+33.5 ps), flat hold (+0.8 ps at FF in shift mode,
-+1.6 ps in func mode), insertion (571 ps at SS), skew (70 ps among registers, 76 ps on
-boundary paths), tap spread (13.4 ps at FF), register clock slew at TT and hold buffers (top
-3.60%, engine 7.27%) pass too.
++1.6 ps in func mode), insertion (571 ps at SS), skew among registers (70 ps), tap spread
+(13.4 ps at FF), register clock slew at TT and hold buffers (top 3.60%, engine 7.27%) pass
+too; boundary skew does not (above).
 
 Flat hold is thinnest on ``scan_in[65]`` into ``u_cfg_bridge.cfg_req_data[17]`` (+0.8 ps
 in shift mode, +1.6 ps in func mode at FF) and ``scan_in[64]`` (+3.7 ps). Their budgets refer

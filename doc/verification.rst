@@ -470,6 +470,14 @@ A missing database fails the check, and ``SCAN_DATABASE`` names another one.
      - pass, 699 s (release 1.2; release 1.1, run rsp_top 17: 779 s; release 1.0, run
        rsp_top 15: 682 s)
 
+The leakage ECO's databases run the same simulation with ``SCAN_FINAL=leakage``: release
+1.5 (runs rsp_engine 12 and rsp_top 20, registers at a slower threshold) passes at both
+levels, 8 and 80 chains, in 91 s and 927 s. On the same netlists ``make xcheck`` (with
+``XCHECK_ENGINE_NETLIST`` and ``XCHECK_TOP_NETLIST``) passes, and the sign-off runs of
+signoff/rsp_engine-leakage.toml and signoff/rsp_top-leakage.toml run the bench on the gate
+netlists, equivalence and the mutants exactly as the release's configurations do
+(runs/rsp_top_20_leakage.rst).
+
 Runs rsp_engine 05 and rsp_top 01 (its placement, named with ``SCAN_DATABASE``) passed
 first, in 69 s and 757 s, with the top's own chains at 584 and 585 flops before they were
 split by clock branch. The check was also seen to fail on a copy of that

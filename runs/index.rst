@@ -344,6 +344,19 @@ is the global router's, and area is the standard-cell area without macros.
      - 0 (frozen: no net rerouted); sign-off drc and routing pass
      - 6,146.6 (sign-off)
      - :doc:`rsp_top_19_leakage`
+   * - rsp_top 20 with rsp_engine 12 (release 1.5)
+     - both
+     - e78a511 (top's sign-off at 805a6b7), on a fresh clone over release 1.4's build
+     - leakage ECO, second build: 10,633 engine and 16,946 top cells, registers among them, to
+       a slower threshold in place, the top held to the engine's port budgets; leakage at TT
+       0.8641 to 0.8106 mW (engine, goal missed: SRAMs), 0.1437 to 0.0837 mW (top, goal met)
+     - +10.0 engine, +10.1 top (sign-off); flat +10.0
+     - 0
+     - +8.5 engine, +9.1 top (sign-off); flat +5.5 (shift FF, ``scan_in[65]``)
+     - 0 (run 18's route)
+     - 0 (frozen: no net rerouted); sign-off drc and routing pass
+     - 6,146.6 (sign-off)
+     - :doc:`rsp_top_20_leakage`, :doc:`rsp_top_20_acceptance`
    * - rsp_top 12
      - top
      - 667d0c0

@@ -1,6 +1,10 @@
 Run rsp_top 19 (with rsp_engine 11): leakage recovery ECO, release 1.4
 =====================================================================
 
+This is release 1.4's record. Release 1.5 (runs/rsp_top_20_leakage.rst, run rsp_top 20 with
+rsp_engine 12) is the ECO's second build and replaces it: registers swapped too, the top's
+swaps held to the engine's budgets, and the faults listed there fixed.
+
 Release 1.3's routed databases (runs rsp_engine 10 and rsp_top 18) give SLVT to 20.1% of the
 engine's cells and 9.2% of the top's, and the flow's LVT-first libraries make the rest LVT
 where synthesis or repair did not pick RVT. This run moves every cell that can afford it to

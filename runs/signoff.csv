@@ -22,10 +22,10 @@ rsp_engine-leakage,core_area_um2,13105.7
 rsp_engine-leakage,die_area_um2,13354.1
 rsp_engine-leakage,excepted_endpoints,0
 rsp_engine-leakage,exceptions,2
-rsp_engine-leakage,hold_slack_ns,0.003403
+rsp_engine-leakage,hold_slack_ns,0.008534
 rsp_engine-leakage,period_ns,1.25
-rsp_engine-leakage,power_mw,32.9136
-rsp_engine-leakage,setup_slack_ns,0.010017
+rsp_engine-leakage,power_mw,32.8515
+rsp_engine-leakage,setup_slack_ns,0.010041
 rsp_engine-leakage,synth_cells,21614
 rsp_engine-leakage,timed_endpoints,18106
 rsp_engine-leakage,wire_length_um,216014
@@ -67,11 +67,11 @@ rsp_top-leakage,core_area_um2,145842
 rsp_top-leakage,die_area_um2,146426
 rsp_top-leakage,excepted_endpoints,8
 rsp_top-leakage,exceptions,6
-rsp_top-leakage,hold_slack_ns,0.003953
+rsp_top-leakage,hold_slack_ns,0.00908
 rsp_top-leakage,max_delays_ns,1.25
 rsp_top-leakage,period_ns,1.25
-rsp_top-leakage,power_mw,269.114
-rsp_top-leakage,setup_slack_ns,0.010425
+rsp_top-leakage,power_mw,268.528
+rsp_top-leakage,setup_slack_ns,0.010063
 rsp_top-leakage,synth_cells,25681
 rsp_top-leakage,timed_endpoints,41174
 rsp_top-leakage,wire_length_um,939872

@@ -17,37 +17,43 @@ the east strip, 552.3 x 265.1 um (2.08:1). runs/images/rsp_top_18_route.png is t
 picture.
 
 **Release 1.3 is commit b32595e. Both levels are signed off: the engine and the top give
-`SIGNOFF PASS`, their `--release` runs pass, and every project script passes, flat timing
-included** (runs/rsp_top_18_release_1_3.rst). Release 1.3 is release 1.2's design. Only the
-limits, documents and records changed, so `make -n` at b32595e read every stage of both levels
-as up to date on the build folder of release 1.2's clean checkout, and nothing was rebuilt:
-the top is run rsp_top 18 and the engine run rsp_engine 10. The locked aspect-ratio goal now
-divides `die_width_um` by `die_height_um`, which sign-off measures (2.08 against 1.8 to 2.2),
-so the `limit:` row that kept release 1.2's top open is gone. The engine was also timed alone
-against its hand-off budgets (constraints/rsp_engine.budget.sdc, `make engine-budgets`). The
-result link and scan input groups miss hold there by 24.9 and 1.1 ps, within the 25 ps margin
-that the budgets' `-min` figures hold, while flat timing passes them (doc/specification.rst,
-Budgets from flat timing). A flat run after the release with every engine-to-top path kept
-found one with 135.4 ps of clock skew at SS, over the specification's 100 ps; the skew script
-judges only the 20 worst paths by slack and passes (Targets and results). Release 1.2 (commit 9c5d132) gave the same figures with the top
-open on the old goal; release 1.1 (commit 1c449a5) missed flat hold by 4.0 ps and release 1.0
-(commit e4ee431) missed insertion (624 ps).
+`SIGNOFF PASS` and their `--release` runs pass** (runs/rsp_top_18_release_1_3.rst). Release 1.3
+is release 1.2's design; only the limits, documents and records changed, so nothing was rebuilt:
+the top is run rsp_top 18 and the engine run rsp_engine 10. The locked aspect-ratio goal
+divides `die_width_um` by `die_height_um` (2.08 against 1.8 to 2.2). The engine was also timed
+alone against its hand-off budgets (constraints/rsp_engine.budget.sdc, `make engine-budgets`):
+the result link and scan input groups miss hold there by 24.9 and 1.1 ps, within the 25 ps
+margin that the budgets' `-min` figures hold, while flat timing passes them (doc/specification.rst,
+Budgets from flat timing). **One target of the specification is missed: skew across the
+hierarchy.** Since commit f2f63c6 the flat sessions keep the worst path into every boundary
+endpoint, not the 20 worst by slack, and the skew script reads 135.4 ps at SS (94.9 ps at FF)
+on `u_engine_2/u_output_queue/result_free` into `u_out_arbiter/g_engine[2].beat_first`, over
+100 ps. Releases 1.2 to 1.4 passed the script only because that path was outside its window.
+`make signoff` on release 1.3's build now ends `SIGNOFF SUMMARY OPEN`, with the row pending in
+signoff/pending (runs/rsp_top_20_leakage.rst); the fix is in the clock tree's padding and was
+not made. Release 1.2 (commit 9c5d132) gave the same figures with the top open on the old
+goal; release 1.1 (commit 1c449a5) missed flat hold by 4.0 ps and release 1.0 (commit e4ee431)
+missed insertion (624 ps).
 
-**Release 1.4 (commit ea71cd8) adds a leakage ECO on release 1.3's routed databases**
-(runs/rsp_top_19_leakage.rst): 6,517 engine cells and 8,424 top cells moved to a slower
-threshold in place, every placement, wire and via kept (sign-off's frozen check: only
-`cells_resized`). Leakage at TT fell from 0.8641 to 0.8210 mW in the engine and from 0.1437 to
-0.1045 mW in the top's own cells (at SS, 1.4111 to 1.1407 and 1.0772 to 0.8012 mW); total power
-from 33.05 to 32.91 mW and from 270.32 to 269.11 mW. The job's 60% leakage goals are missed and
-stay pending: the engine's SRAMs alone leak 89.5% of its release figure, and the top's clock tree
-and flops, which the ECO keeps, 68%. Both leakage configurations are therefore `SIGNOFF OPEN`
-(goals, and the top's `levels` on the engine's verdict); every other check passes, and no
-`--release` run was made on them. The ECO's top also takes more of the boundary than the
-hand-off budget SDC allows (`make acceptance`: 380 pin figures over, worst 167.7 ps on
-`cfg_rsp_valid`), while flat timing passes (setup +2.5 ps, hold +0.8 ps). The skew script fails
-on the ECO (134 ps on one engine-to-top path, pending): no clock cell moved, and release 1.3 has
-the same arrivals, beyond the 20 paths that the script judges. **The handed-off database stays release 1.3's**
-(`make handoff`); `make handoff RSP_HANDOFF_DATABASE=leakage` delivers the ECO's.
+**Release 1.5 (commit 805a6b7) is the leakage ECO's second build on release 1.3's routed
+databases** (runs/rsp_top_20_leakage.rst, runs rsp_engine 12 and rsp_top 20). Every cell that
+keeps 10 ps of setup at SS in both modes and is no clock cell and on no port net moved to a
+slower threshold in place, registers included: 10,633 engine cells and 16,946 top cells, with
+every placement, wire and via kept (sign-off's frozen check: only `cells_resized`). The top's
+swaps keep the engine's port budgets, and `make acceptance` passes its port-budget check (least
+margin 0.2 ps). Leakage at TT fell from 0.8641 to 0.8106 mW in the engine (93.8%) and from
+0.1437 to 0.0837 mW in the top's own cells (58.2%, under the 60% goal); at SS from 1.4111 to
+1.0500 and from 1.0772 to 0.6257 mW. Total power fell from 33.05 to 32.85 mW and from 270.32 to
+268.53 mW. Sign-off reads setup +10.0 / +10.1 ps and hold +8.5 / +9.1 ps, and flat timing across both levels setup +10.0 ps and hold +5.5 ps (release 1.3: +33.5 and +0.8 ps); insertion, tap spread, hold buffers, SLVT share, chains and utilization pass, and skew is release 1.3's (135.5 ps, missed). The
+engine's 60% goal is out of reach: its six SRAMs alone leak 89.5% of its release figure. So the
+engine's leakage configuration is `SIGNOFF OPEN` on that goal, and the top's on `levels` (the
+engine's verdict) alone; every other check passes, and no `--release` run was made on them.
+**The handed-off database stays release 1.3's** (`make handoff`);
+`make handoff RSP_HANDOFF_DATABASE=leakage` delivers the ECO's.
+
+Release 1.4 (commit ea71cd8, runs/rsp_top_19_leakage.rst) was the ECO's first build: it
+swapped combinational cells only (6,517 and 8,424), reached 0.8210 and 0.1045 mW, and its top
+took up to 167.7 ps more of the boundary than the budgets allow. Release 1.5 replaces it.
 
 ## Targets and results
 
@@ -55,7 +61,9 @@ Every figure comes from release 1.3 (commit b32595e, run rsp_top 18 with run rsp
 on the build of release 1.2's clean checkout), read by `make signoff` (the sign-off command at
 both levels and the project's flat scripts with the eight engines of the same build).
 runs/signoff.csv is recorded from that build (`signoff run --record`, which added the top's
-`aspect_ratio`; every other row equals release 1.2's).
+`aspect_ratio`; every other row equals release 1.2's), and its `-leakage` rows from release
+1.5's. The skew row's figures are from `make signoff` on release 1.3's build at commit f2f63c6
+and later (run rsp_top 20's clone), with the flat sessions that keep every boundary endpoint.
 "Engine" figures are of the partition alone.
 
 | Target (specification) | Measured | Source |
@@ -63,7 +71,7 @@ runs/signoff.csv is recorded from that build (`signoff run --record`, which adde
 | 800 MHz, setup met flat at SS | engine +33.5 ps; top +59.2 ps; flat +33.5 ps | sign-off slack; scripts/signoff/flat_timing.py |
 | hold met flat at FF | engine +3.4 ps; top +4.0 ps in func and shift mode; flat +0.8 ps (shift) and +1.6 ps (func), on `scan_in[65]` into its first flop, a thin margin (release 1.1: -4.0 ps) | as above |
 | insertion at most 600 ps (700 behind the divider) | flat core_clk 571 ps at SS, 402 ps at FF; axi_clk 484 ps | scripts/signoff/clock_insertion.py |
-| skew at most 100 ps across the hierarchy | flat core_clk spread 70 ps at SS and 63 ps at FF; boundary paths 67 ps (SS) and 76 ps (FF) over the 20 worst boundary paths of each check that the script judges; a flat run with every boundary path reads 135.4 ps at SS on one engine-to-top path (missed, see below) | scripts/signoff/clock_skew.py; runs/rsp_top_18_release_1_3.rst |
+| skew at most 100 ps across the hierarchy | flat core_clk spread 70 ps at SS and 63 ps at FF; boundary paths (the worst into each endpoint) 135.4 ps at SS and 94.9 ps at FF: **missed** at SS on one engine-to-top path, pending | scripts/signoff/clock_skew.py; runs/rsp_top_20_leakage.rst |
 | tap arrivals within 15 ps | 13.2 ps (SS), 13.4 ps (FF) | scripts/signoff/tap_spread.py |
 | hold buffers under 10% of cell area | engine 7.27%, top 3.60% | scripts/signoff/hold_buffers.py |
 | SLVT at most 35% of cells | engine 20.1%, top 9.2% | scripts/signoff/slvt_share.py |
@@ -76,15 +84,16 @@ runs/signoff.csv is recorded from that build (`signoff run --record`, which adde
 | slew and capacitance within the library's limits | met at both levels, every corner and mode | sign-off electrical |
 
 The boundary skew is the clock's share of each path's slack (doc/verification.rst). The
-script judges the paths that the flat sessions keep, the 20 worst by slack of each check. A
-flat run of release 1.3 with every boundary path kept reads 135.4 ps at SS on
+script judges the paths that the flat sessions keep: since commit f2f63c6 the worst path into
+every boundary endpoint of each check (before, the 20 worst by slack, which passed releases 1.2
+to 1.4). Release 1.3's build then reads 135.4 ps at SS on
 `u_engine_2/u_output_queue/result_free` into `u_out_arbiter/g_engine[2].beat_first` (94.9 ps
-at FF), so the skew target is met by the worst-slack paths but missed on that path, whose
-slack is positive. The script still passes, since it judges only those 20 paths; judging every
-path is the fix, and it was not made in this release. Until
-commit a3abf3b it was OpenSTA's own `clk_skew`, which on hold paths counts the
-reconvergence credit against the path; release 1.0 read 126 ps (SS) and 118 ps (FF) that
-way and 75 ps and 79 ps the new way.
+at FF), whose slack is positive: the arbiter's beat registers of engine 2 are clocked that far
+ahead of the engine's result registers. The fix is a change of the clock tree's padding and a
+new build, not made; the leakage ECO keeps every clock cell and reads the same. Until commit
+a3abf3b the figure was OpenSTA's own `clk_skew`, which on hold paths counts the reconvergence
+credit against the path; release 1.0 read 126 ps (SS) and 118 ps (FF) that way and 75 ps and
+79 ps the new way.
 
 ## Status
 
@@ -97,12 +106,13 @@ way and 75 ps and 79 ps the new way.
 | engine flow | run rsp_engine 10, rebuilt identically for releases 1.0, 1.1 and 1.2 and standing for 1.3; `SIGNOFF PASS` (release runs in 1.0, 1.2 and 1.3) |
 | top flow | run rsp_top 18 (releases 1.2 and 1.3): run rsp_top 17's flow, whose routed top it equals, and the ECO stage's threshold step (66 cells, no wire changed); `SIGNOFF PASS` and a passing `--release` run at release 1.3 |
 | four-state reset simulation, scan shift simulation | `make xcheck` passes on release 1.3's synthesized netlists and `make scan-shift` on its databases (all 8 engine chains and 80 top chains) |
-| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run by `make signoff` on release 1.3: all pass |
+| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run by `make signoff` on release 1.3: all pass but skew (135.4 ps at SS, pending), `SIGNOFF SUMMARY OPEN` since commit f2f63c6 |
 | hand-off views (`make handoff`) and acceptance records (`make acceptance`) | made from release 1.3 (15 views, every check passed; runs/rsp_top_18_acceptance.rst, whose figures equal release 1.1's, with the engine against its budget SDC; the port-budget check passes against the budgets written from release 1.1) |
 | release 1.1 | commit 1c449a5, runs/rsp_top_17_release.rst: engine signed off; top not signed off, on the aspect-ratio goal and flat hold |
 | release 1.2 | commit 9c5d132, runs/rsp_top_18_release.rst (run rsp_top 18, first built at b44999b: runs/rsp_top_18_threshold_eco.rst): engine signed off and released; every project script passes; the top's one open item was the aspect-ratio goal (`limit:`) |
-| release 1.3 | commit b32595e, runs/rsp_top_18_release_1_3.rst: both levels signed off and released (`SIGNOFF PASS`, `--release` passing), every project script passes; the same build as release 1.2 |
+| release 1.3 | commit b32595e, runs/rsp_top_18_release_1_3.rst: both levels signed off and released (`SIGNOFF PASS`, `--release` passing), every project script passed as it stood; the same build as release 1.2. The skew script with every boundary endpoint (commit f2f63c6) fails it (135.4 ps) |
 | release 1.4 (leakage ECO, runs rsp_engine 11 and rsp_top 19) | commit ea71cd8, runs/rsp_top_19_leakage.rst: release 1.3's `make signoff` again `SIGNED OFF` on the same build; `make leakage` and the leakage configurations `SIGNOFF OPEN` on the 60% leakage goals (pending, unreachable within the ECO's rules); hand-off, xcheck and scan-shift pass on the ECO's databases; acceptance fails its port-budget check (listed) |
+| release 1.5 (leakage ECO, second build, runs rsp_engine 12 and rsp_top 20) | commit 805a6b7, runs/rsp_top_20_leakage.rst: registers swapped too, the top held to the engine's budgets; the top's leakage goal met (0.0837 mW), the engine's open (SRAMs 89.5%, pending), so both leakage configurations `SIGNOFF OPEN`; acceptance (port budgets), hand-off, xcheck and scan-shift pass on the ECO's databases; flat setup +10.0 ps, hold +5.5 ps; `SIGNOFF SUMMARY OPEN` (the engine's goal, the skew row) |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
 
 ## Documents
@@ -149,7 +159,7 @@ synthesized top.
 | `model` | the Murphi models |
 | `acceptance`, `acceptance-budgets` | acceptance record of a top run (tap arrivals, engine clock pins, boundary slack, flat, and the engine's slack against its budget SDC) and the engine's port budgets checked against it; `-budgets` writes the budget SDC and the specification's budget table again from the same sessions |
 | `engine-budgets` | the signed-off engine timed alone against its budget SDC at SS and FF in both modes (build/acceptance/engine_budgets); `make acceptance` runs it first |
-| `rsp_engine-leakage`, `rsp_top-leakage` | the leakage ECO of each level on the release's routed database (variant `leakage`, flow/leakage_eco.tcl): cells with setup to spare move to a slower threshold with every placement and wire kept; the engine's step also writes its views in build/rsp_engine/abstract_leakage, and the top's is timed and streamed with them |
+| `rsp_engine-leakage`, `rsp_top-leakage` | the leakage ECO of each level on the release's routed database (variant `leakage`, flow/leakage_eco.tcl): cells with setup to spare, registers included (`RSP_ENGINE_LEAKAGE_FLOPS`, `RSP_TOP_LEAKAGE_FLOPS`), move to a slower threshold with every placement and wire kept; the engine's step also writes its views in build/rsp_engine/abstract_leakage, and the top's is timed and streamed with them and held to the engine's port budgets |
 | `leakage`, `signoff-leakage` | both levels' release builds and then their leakage ECOs; `signoff-leakage` adds the sign-off command on `signoff/rsp_engine-leakage.toml` and `signoff/rsp_top-leakage.toml` and the project's scripts on the ECO's databases (build/signoff/summary-leakage.txt) |
 | `power-ss` | power at SS (`-D power=SS`) of the release and of the leakage ECO at both levels, beside sign-off's TT figures (build/signoff/power_ss); `make -j4 power-ss` runs the four at once |
 
