@@ -162,10 +162,13 @@ The top's leakage goal (at most 60% of release 1.3's, 0.0862 mW) is met: 0.0837 
 is the clock tree's SLVT buffers and gates, which the job keeps. The engine's is not: its six
 SRAMs leak 0.7734 mW at TT, 89.5% of release 1.3's 0.8641 mW, so with no leakage at all in its
 standard cells the engine would still read 89.5% against the 60% goal. Its standard cells now
-leak 0.0372 mW, of which 0.0288 mW is the clock tree's BUFx12 SLVT buffers. Two attempts were
-made (release 1.4's, combinational cells only, and this one, registers too); a third was not
-run, since the bound holds for any threshold change within the job's rules. The row stays in
-signoff/pending with these figures.
+leak 0.0372 mW, of which 0.0288 mW is the clock tree's BUFx12 SLVT buffers (release 1.4's
+breakdown; no clock cell has changed since). The SRAMs and the clock cells that the job keeps
+thus come to at least 0.8022 mW, 92.8% of release 1.3's figure, and the cells that a further
+attempt could still change hold at most 0.0084 mW (1.0%). Two attempts were made (release
+1.4's, combinational cells only, and this one, registers too); the third that the job asks for
+was not run, since by this bound no threshold change within the job's rules can bring the
+engine under 92.8%. The row stays in signoff/pending with these figures.
 
 Paths that stopped further swaps
 --------------------------------
