@@ -47,6 +47,51 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name rsp_engine_$corner -cell_name rsp_engine \
   $::env(ABSTRACT_DIR)/rsp_engine_$corner.lib
+
+# Register clocks behind each port
+# The view's arcs fold the engine's clock latency into its data delays, so the top's tree
+# stage reads the registers' own arrivals from here (earliest and latest after the clock pin,
+# in ps) to pad the top's registers that face them (flow/rsp_top/post_cts.tcl).
+set clocks [open $::env(ABSTRACT_DIR)/rsp_engine_${corner}_clocks.txt w]
+sta::worst_slack_cmd max
+puts $clocks "# port earliest latest registers, rsp_engine at $corner, from [file tail $database]"
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  if {$name eq "clk" || $direction ni {input output}} {
+    continue
+  }
+  if {$direction eq "input"} {
+    set pins [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set pins [get_fanin -to $port -startpoints_only -flat]
+  }
+  set times {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects $cell] {
+      if {![get_property $clock_pin is_register_clock]} {
+        continue
+      }
+      set arrival [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+      if {![dict exists $arrival core_clk]} {
+        utl::error FLW 995 "No arrival of core_clk at [get_full_name $clock_pin]."
+      }
+      lappend times [sta::time_sta_ui [lindex [dict get $arrival core_clk] 1]]
+    }
+  }
+  if {[llength $times]} {
+    puts $clocks [format "%s %.1f %.1f %d" $name [tcl::mathfunc::min {*}$times] \
+      [tcl::mathfunc::max {*}$times] [llength $times]]
+  }
+}
+close $clocks
 if {$corner eq "SS"} {
   set lef $::env(ABSTRACT_DIR)/rsp_engine.lef
   write_abstract_lef -bloat_occupied_layers $lef

@@ -151,6 +151,22 @@ export RSP_PAD_DELAY = 24
 # they are left unpadded. A pad made them 17 ps later than the top's latest branch, and
 # engine 2's result paths into them set the boundary skew (128 ps flat in run 13).
 export RSP_TOP_UNPADDED_BRANCHES = u_out_arbiter/g_engine*u_beat_gate.u_icg
+# Boundary padding (boundary_pads.tcl): the engine's register arrivals behind each port, from
+# its view, and the room (ps) that the 100 ps limit on a boundary path's clock share leaves
+# between a launch and a capture register at SS and at FF, setup first. The uncertainty and
+# the derates beyond the shared part of the tree took up to 95 ps of setup and 65 ps of hold
+# at SS and 78 and 48 ps at FF in the flat timing of run rsp_top 18. A register less than
+# RSP_BOUNDARY_MARGIN ps inside its window at either corner, and early in it, gets pads of
+# the first kind of RSP_BOUNDARY_PADS, or of the second where the first overshoots.
+export RSP_ENGINE_CLOCKS_SLOW = $(RSP_ENGINE_ABSTRACT)/rsp_engine_SS_clocks.txt
+export RSP_ENGINE_CLOCKS_FAST = $(RSP_ENGINE_ABSTRACT)/rsp_engine_FF_clocks.txt
+export RSP_BOUNDARY_ROOM_SLOW = 5 35
+export RSP_BOUNDARY_ROOM_FAST = 22 52
+export RSP_BOUNDARY_MARGIN = 8
+export RSP_BOUNDARY_PADS = $(RSP_PAD_BUFFER) BUFx2_ASAP7_75t_SL
+# A threshold swap may not take the top's latest register past this (ps at SS), 10 ps inside
+# the 600 ps insertion limit.
+export RSP_BOUNDARY_INSERTION = 590
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 

@@ -5,7 +5,8 @@ RSP_TOP_CORES ?= 8
 # Result folder under build/rsp_top/results/asap7/rsp_top; sign-off reads base.
 RSP_TOP_VARIANT ?= base
 RSP_TOP_ENGINE_VIEWS = $(addprefix $(CURDIR)/build/rsp_engine/abstract/, \
-  rsp_engine.lef rsp_engine_SS.lib rsp_engine_FF.lib rsp_engine_TT.lib)
+  rsp_engine.lef rsp_engine_SS.lib rsp_engine_FF.lib rsp_engine_TT.lib \
+  rsp_engine_SS_clocks.txt rsp_engine_FF_clocks.txt)
 
 # The platform sets DONT_USE_CELLS itself, so the flop without a scan twin is barred here.
 RSP_TOP_ORFS_ANY = $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -169,13 +170,27 @@ RSP_TOP_THRESHOLD_STEPS = $(if $(filter 1,$(RSP_TOP_ECO_THRESHOLD)), \
   "rm -f $(RSP_TOP_ECO_RESULTS)/6_1_threshold_swaps.txt" \
   $(call RSP_TOP_THRESHOLD_SESSION,fast,func) $(call RSP_TOP_THRESHOLD_SESSION,fast,shift) \
   $(call RSP_TOP_THRESHOLD_SESSION,slow,func) $(call RSP_TOP_THRESHOLD_SESSION,slow,shift))
+# 1: the clock cells above the registers that face the engines take another threshold where
+# that brings the registers deeper into their boundary windows, on the routed top's extracted
+# parasitics with every wire kept (flow/rsp_top/boundary_trim.tcl), ahead of the threshold
+# steps. The registers' hold may not fall under RSP_TOP_BOUNDARY_HOLD_FLOOR ps nor their setup
+# under RSP_TOP_BOUNDARY_SETUP_FLOOR ps, unless it stood lower before.
+RSP_TOP_BOUNDARY_TRIM ?= 1
+RSP_TOP_BOUNDARY_HOLD_FLOOR ?= 5
+RSP_TOP_BOUNDARY_SETUP_FLOOR ?= 10
+RSP_TOP_BOUNDARY_TRIM_STEP = $(if $(filter 1,$(RSP_TOP_BOUNDARY_TRIM)), \
+  "$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_ECO_VARIANT) run \
+    RUN_SCRIPT=$(CURDIR)/flow/rsp_top/boundary_trim.tcl RUN_LOG_NAME_STEM=6_boundary_trim \
+    RSP_BOUNDARY_HOLD_FLOOR=$(RSP_TOP_BOUNDARY_HOLD_FLOOR) \
+    RSP_BOUNDARY_SETUP_FLOOR=$(RSP_TOP_BOUNDARY_SETUP_FLOOR)")
 # The touch-up and the threshold steps, when on, are part of the ECO's stage, and their
 # scripts inputs of the stage.
 RSP_TOP_ECO_STAGE = +$(RSP_TOP_STAGE) eco --results $(RSP_TOP_ECO_RESULTS) \
   --reads $(addprefix $(RSP_TOP_RESULTS)/6_final.,odb sdc spef) \
   $(if $(RSP_TOP_ECO_SCRIPTS),--script $(RSP_TOP_ECO_SCRIPTS))
 RSP_TOP_ECO_SCRIPTS = $(if $(filter 1,$(RSP_TOP_ECO_TOUCHUP)),$(CURDIR)/flow/rsp_top/eco_touchup.tcl) \
-  $(if $(filter 1,$(RSP_TOP_ECO_THRESHOLD)),$(CURDIR)/flow/rsp_top/threshold_eco.tcl)
+  $(if $(filter 1,$(RSP_TOP_ECO_THRESHOLD)),$(CURDIR)/flow/rsp_top/threshold_eco.tcl) \
+  $(if $(filter 1,$(RSP_TOP_BOUNDARY_TRIM)),$(CURDIR)/flow/rsp_top/boundary_trim.tcl)
 RSP_TOP_ECO_TOUCHUP_STEP = $(if $(filter 1,$(RSP_TOP_ECO_TOUCHUP)),"$(MAKE) rsp_top-touchup \
   RSP_TOP_VARIANT=$(RSP_TOP_VARIANT) RSP_TOP_TOUCHUP_LEAF_SLEW=$(RSP_TOP_TOUCHUP_LEAF_SLEW)")
 .PHONY: rsp_top-eco rsp_top-touchup
@@ -193,7 +208,7 @@ else
 	  "for suffix in odb sdc spef; do \
 	    cp $(RSP_TOP_RESULTS)/6_final.\$$suffix $(RSP_TOP_ECO_RESULTS)/6_1_fill.\$$suffix; \
 	  done" \
-	  $(RSP_TOP_ECO_TOUCHUP_STEP) $(RSP_TOP_THRESHOLD_STEPS)
+	  $(RSP_TOP_BOUNDARY_TRIM_STEP) $(RSP_TOP_ECO_TOUCHUP_STEP) $(RSP_TOP_THRESHOLD_STEPS)
 endif
 	$(MAKE) rsp_top-handoff RSP_TOP_VARIANT=$(RSP_TOP_VARIANT)
 

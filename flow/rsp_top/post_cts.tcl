@@ -32,6 +32,8 @@ utl::info FLW 939 "$removed root buffers of the tree builder removed."
 source $::env(RSP_TOP_HTREE_TCL)
 detailed_placement
 source /opt/signoff/sdc.tcl
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/boundary_common.tcl
 set ::clock_tree_built 1
 source $::env(RSP_TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -53,18 +55,6 @@ proc clock_parasitics {} {
   set_wire_rc -clock -resistance $::env(RSP_CLOCK_WIRE_RES) -capacitance $::env(RSP_CLOCK_WIRE_CAP)
 }
 clock_parasitics
-
-# Arrival of the rising clock edge at a pin, midway between early and late, in ps
-proc htree_arrival {name scene} {
-  sta::worst_slack_cmd max
-  sta::worst_slack_cmd min
-  set vertex [lindex [[sta::find_pin $name] vertices] 0]
-  set times [::clock_arrival::at_vertex $vertex rise 1]
-  if {![dict exists $times core_clk $scene]} {
-    utl::error FLW 926 "No arrival of core_clk at $name in scene $scene: $times"
-  }
-  return [sta::time_sta_ui [dict get $times core_clk $scene]]
-}
 
 # Tap arrivals at each corner
 proc htree_report {title} {
@@ -202,7 +192,6 @@ stage_report "After the tree builder"
 # (half perimeter) gets a second buffer of its own kind on the same parent net, at the centre
 # of its far half (eco_common.tcl), and the halves are split again while they still span
 # more, at most three times. The registers keep their depth in the tree.
-set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/eco_common.tcl
 set split_count 0
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -391,6 +380,8 @@ for {set count 0} {$count < 24} {incr count} {
 }
 utl::info FLW 930 [format "%d pad buffers each ahead of the %s; engines' registers against the top's %+.1f ps at SS, %+.1f ps at FF." \
   $count $side {*}$differences]
+source $flow_dir/boundary_pads.tcl
+
 # The pads join the supplies only by the grid's rules, and global_connect leaves cells that
 # are not to be touched alone, so the rules run with the tree's cells released.
 set held [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
