@@ -4,8 +4,12 @@
 proc htree_arrival {name scene} {
   sta::worst_slack_cmd max
   sta::worst_slack_cmd min
-  set vertex [lindex [[sta::find_pin $name] vertices] 0]
-  set times [::clock_arrival::at_vertex $vertex rise 1]
+  return [clock_arrival $name $scene]
+}
+
+# The same as the timer last left it, for many pins after one update
+proc clock_arrival {name scene} {
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise 1]
   if {![dict exists $times core_clk $scene]} {
     utl::error FLW 926 "No arrival of core_clk at $name in scene $scene: $times"
   }
@@ -116,9 +120,7 @@ proc register_class {pin} {
 
 proc boundary_report {title windows} {
   set classes [dict create]
-  dict for {pin window} $windows {
-    set arrivals [dict create slow [htree_arrival $pin slow] fast [htree_arrival $pin fast]]
-    set margin [boundary_margin $window $arrivals]
+  dict for {pin margin} [pin_margins [dict keys $windows] $windows] {
     set class [register_class $pin]
     if {![dict exists $classes $class] || $margin < [lindex [dict get $classes $class] 0]} {
       dict set classes $class [list $margin $pin]
@@ -136,13 +138,8 @@ proc boundary_report {title windows} {
 }
 
 proc group_margin {members windows} {
-  set margin Inf
-  foreach member $members {
-    lassign $member pin iterm
-    set arrivals [dict create slow [htree_arrival $pin slow] fast [htree_arrival $pin fast]]
-    set margin [expr {min($margin, [boundary_margin [dict get $windows $pin] $arrivals])}]
-  }
-  return $margin
+  set margins [pin_margins [lmap member $members {lindex $member 0}] $windows]
+  return [tcl::mathfunc::min {*}[dict values $margins]]
 }
 
 # Clock cells above the boundary registers: the cell that drives a register's clock pin, the
@@ -220,11 +217,13 @@ proc register_slacks {pins} {
 }
 
 # A swap leaves the estimated parasitics of the cell's nets invalid, so that they would be
-# timed without wire, and at the tree stage (::boundary_estimated) they are estimated again at
-# the tree builder's rate. Extracted parasitics stay as read.
+# timed without wire, so where they are estimated (::boundary_estimated) they are estimated
+# again: at the tree stage an H-tree net at the H-tree's rate and any other at the tree
+# builder's, as clock_parasitics does, and at global route from the routes. Extracted
+# parasitics stay as read.
 proc boundary_swap {inst master} {
   $inst swapMaster $master
-  if {![info exists ::boundary_estimated] || !$::boundary_estimated} {
+  if {![info exists ::boundary_estimated] || $::boundary_estimated eq ""} {
     return
   }
   foreach iterm [$inst getITerms] {
@@ -236,7 +235,14 @@ proc boundary_swap {inst master} {
     if {[llength $found] != 1} {
       utl::error FLW 986 "Net [$net getName] of [$inst getName] not found by the timer."
     }
+    set htree [expr {$::boundary_estimated eq "placement" && [$net getNonDefaultRule] ne "NULL"}]
+    if {$htree} {
+      set_wire_rc -clock -resistance $::env(RSP_HTREE_WIRE_RES) -capacitance $::env(RSP_HTREE_WIRE_CAP)
+    }
     est::estimate_parasitic_net $found
+    if {$htree} {
+      set_wire_rc -clock -resistance $::env(RSP_CLOCK_WIRE_RES) -capacitance $::env(RSP_CLOCK_WIRE_CAP)
+    }
   }
 }
 
@@ -250,7 +256,19 @@ proc latest_registers {} {
 }
 
 proc latest_arrival {pins} {
-  return [tcl::mathfunc::max {*}[lmap pin $pins {htree_arrival $pin slow}]]
+  return [tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival $pin slow}]]
+}
+
+# Margins of many registers after one timing update
+proc pin_margins {pins windows} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set margins [dict create]
+  foreach pin $pins {
+    set arrivals [dict create slow [clock_arrival $pin slow] fast [clock_arrival $pin fast]]
+    dict set margins $pin [boundary_margin [dict get $windows $pin] $arrivals]
+  }
+  return $margins
 }
 
 # Threshold swaps of the clock cells above boundary registers, worst groups first. A cell of
@@ -264,41 +282,68 @@ proc latest_arrival {pins} {
 proc boundary_swaps {windows margin_limit insertion_limit {hold_floor -Inf} {setup_floor -Inf}} {
   set block [ord::get_db_block]
   set below [boundary_clock_cells $windows]
-  set order [lsort -real -index 1 [lmap {name pins} $below {
-    list $name [group_margin [lmap pin $pins {list $pin {}}] $windows]}]]
   set watched [latest_registers]
   set swaps {}
-  foreach entry $order {
-    lassign $entry name
-    set pins [dict get $below $name]
-    set members [lmap pin $pins {list $pin {}}]
-    set before [group_margin $members $windows]
-    if {$before >= $margin_limit} {
-      continue
-    }
-    set inst [$block findInst $name]
-    set own [$inst getMaster]
-    lassign [register_slacks $pins] hold setup
-    set latest [latest_arrival [concat $watched $pins]]
-    set best $own
-    set best_margin $before
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    foreach twin [threshold_twins $own] {
-      boundary_swap $inst $twin
-      set margin [group_margin $members $windows]
-      lassign [register_slacks $pins] new_hold new_setup
-      set new_latest [latest_arrival [concat $watched $pins]]
-      if {$margin > $best_margin + 0.1 && $new_hold >= min($hold, $hold_floor) &&
-          $new_setup >= min($setup, $setup_floor) && $new_latest <= max($latest, $insertion_limit)} {
+  # A swap above moves the cells below it, so the pass runs again while it still swaps.
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set margins [pin_margins [dict keys $windows] $windows]
+    # Worst margin first, and of equal margins the cell with more registers below it, so that a
+    # branch moves before its leaves
+    set order [lsort -real -index 1 [lsort -integer -decreasing -index 2 [lmap {name pins} $below {
+      list $name [tcl::mathfunc::min {*}[lmap pin $pins {dict get $margins $pin}]] [llength $pins]}]]]
+    set swapped [llength $swaps]
+    foreach entry $order {
+      lassign $entry name
+      set pins [dict get $below $name]
+      set before [tcl::mathfunc::min {*}[lmap pin $pins {dict get $margins $pin}]]
+      if {$before >= $margin_limit} {
+        continue
+      }
+      set inst [$block findInst $name]
+      set own [$inst getMaster]
+      sta::worst_slack_cmd max
+      set latest [latest_arrival [concat $watched $pins]]
+      set slacks {}
+      set best $own
+      set best_margin $before
+      set best_margins {}
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      foreach twin [threshold_twins $own] {
+        boundary_swap $inst $twin
+        set trial [pin_margins $pins $windows]
+        set margin [tcl::mathfunc::min {*}[dict values $trial]]
+        if {$margin <= $best_margin + 0.1 || [latest_arrival [concat $watched $pins]] > max($latest, $insertion_limit)} {
+          continue
+        }
+        # Slacks need required times of the whole cone, so they are read only for a swap that
+        # the margins would take.
+        if {$hold_floor > -Inf || $setup_floor > -Inf} {
+          if {![llength $slacks]} {
+            boundary_swap $inst $own
+            set slacks [register_slacks $pins]
+            boundary_swap $inst $twin
+          }
+          lassign $slacks hold setup
+          lassign [register_slacks $pins] new_hold new_setup
+          if {$new_hold < min($hold, $hold_floor) || $new_setup < min($setup, $setup_floor)} {
+            continue
+          }
+        }
         set best $twin
         set best_margin $margin
+        set best_margins $trial
+      }
+      boundary_swap $inst $best
+      $inst setDoNotTouch $held
+      if {$best ne $own} {
+        set margins [dict merge $margins $best_margins]
+        lappend swaps [list $name [$own getName] [$best getName] $before $best_margin]
+        utl::info FLW 987 [format "Boundary swap of %s from %s to %s, margin %.1f to %.1f ps." {*}[lindex $swaps end]]
       }
     }
-    boundary_swap $inst $best
-    $inst setDoNotTouch $held
-    if {$best ne $own} {
-      lappend swaps [list $name [$own getName] [$best getName] $before $best_margin]
+    if {[llength $swaps] == $swapped} {
+      break
     }
   }
   return $swaps

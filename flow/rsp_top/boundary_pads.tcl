@@ -9,8 +9,9 @@ boundary_report "Before boundary padding" $windows
 # Registers too early for their windows, grouped by the leaf net that clocks them and by
 # their register group
 set groups [dict create]
+sta::worst_slack_cmd max
 dict for {pin window} $windows {
-  set arrivals [dict create slow [htree_arrival $pin slow] fast [htree_arrival $pin fast]]
+  set arrivals [dict create slow [clock_arrival $pin slow] fast [clock_arrival $pin fast]]
   if {[boundary_margin $window $arrivals] >= $::env(RSP_BOUNDARY_MARGIN)} {
     continue
   }
@@ -101,9 +102,7 @@ utl::info FLW 999 [format "%d boundary pad buffers ahead of %d registers in %d g
 
 # Threshold swaps of the clock cells above the registers still short of their margin, with no
 # slack floors, since timing repair follows
-set ::boundary_estimated 1
+set ::boundary_estimated placement
 set swaps [boundary_swaps $windows $::env(RSP_BOUNDARY_MARGIN) $::env(RSP_BOUNDARY_INSERTION)]
-foreach swap $swaps {
-  utl::info FLW 987 [format "Boundary swap of %s from %s to %s, margin %.1f to %.1f ps." {*}$swap]
-}
+utl::info FLW 984 "[llength $swaps] clock cells above boundary registers took another threshold."
 boundary_report "After boundary padding" $windows

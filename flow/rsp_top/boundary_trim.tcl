@@ -1,23 +1,46 @@
-# Boundary trim on the routed top: clock cells above the registers that face the engines take
-# another threshold of the same size where that brings those registers deeper into their
-# boundary windows (boundary_common.tcl), with every wire left as routed
+# Boundary trim: clock cells above the registers that face the engines take another threshold
+# of the same size where that brings those registers deeper into their boundary windows
+# (boundary_common.tcl), with every wire left as it is
 #
-# The tree stage pads the registers against its wire estimate (boundary_pads.tcl), which on
-# run rsp_top 18 put the engines' taps 4 ps apart where extraction read 13 ps and the top's
-# registers 14 ps later than extracted. An ASAP7 cell of another threshold has the same
-# outline, pins and metal (threshold_eco.tcl), and changes a pad's or a leaf buffer's delay
-# by 4 to 9 ps at SS. Both corners are loaded, since a swap is judged by the margin at either;
-# the one-corner steps of the threshold ECO and sign-off follow.
+# The tree stage pads the registers against its wire estimate (boundary_pads.tcl), and the
+# routed tree differs from it: on run rsp_top 18 the engines' taps stood 4 ps apart in the
+# estimate and 13 ps apart extracted, and on the first build of run rsp_top 21 the top's
+# registers came 28 ps earlier than estimated. So the swaps are made again once the clock nets
+# have routes (RSP_BOUNDARY_TRIM_STAGE):
+#   grt    on the global route's parasitics, before the stage's hold sessions, which repair
+#          what the swaps cost in hold;
+#   route  on the routed top's extracted parasitics in the closing ECO, where a swap must
+#          also keep the registers' hold and setup.
+# An ASAP7 cell of another threshold has the same outline, pins and metal (threshold_eco.tcl).
+# Both corners are loaded, since a swap is judged by the margin at either; the one-corner
+# steps and sign-off follow.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set flow_dir [file dirname [file normalize [info script]]]
 set results $::env(RESULTS_DIR)
-read_db $results/6_1_fill.odb
-set block [ord::get_db_block]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/6_1_fill.spef
+set stage $::env(RSP_BOUNDARY_TRIM_STAGE)
+if {$stage eq "grt"} {
+  set database $results/5_1_grt.odb
+  read_db $database
+  if {![grt::have_routes]} {
+    utl::error FLW 983 "5_1_grt.odb holds no global routes."
+  }
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -global_routing
+  set ::boundary_estimated global_routing
+  set floors {}
+} elseif {$stage eq "route"} {
+  set database $results/6_1_fill.odb
+  read_db $database
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/6_1_fill.spef
+  }
+  set floors [list $::env(RSP_BOUNDARY_HOLD_FLOOR) $::env(RSP_BOUNDARY_SETUP_FLOOR)]
+} else {
+  utl::error FLW 982 "RSP_BOUNDARY_TRIM_STAGE is '$stage'; it must be grt or route."
 }
+set block [ord::get_db_block]
 source /opt/signoff/sdc.tcl
 source $flow_dir/boundary_common.tcl
 set ::clock_tree_built 1
@@ -30,16 +53,15 @@ set port_clocks [dict create slow [read_port_clocks $::env(RSP_ENGINE_CLOCKS_SLO
   fast [read_port_clocks $::env(RSP_ENGINE_CLOCKS_FAST)]]
 set rooms [dict create slow $::env(RSP_BOUNDARY_ROOM_SLOW) fast $::env(RSP_BOUNDARY_ROOM_FAST)]
 set windows [boundary_windows $engines $port_clocks $rooms]
-boundary_report "Before boundary trim" $windows
+boundary_report "Before boundary trim at $stage" $windows
 
-set swaps [boundary_swaps $windows $::env(RSP_BOUNDARY_MARGIN) $::env(RSP_BOUNDARY_INSERTION) \
-  $::env(RSP_BOUNDARY_HOLD_FLOOR) $::env(RSP_BOUNDARY_SETUP_FLOOR)]
-set stream [open $results/6_1_boundary_trim.txt w]
+set swaps [boundary_swaps $windows $::env(RSP_BOUNDARY_MARGIN) $::env(RSP_BOUNDARY_INSERTION) {*}$floors]
+set stream [open $results/boundary_trim_$stage.txt w]
 puts $stream "# cell, master before, master after, least margin before and after (ps)"
 foreach swap $swaps {
   puts $stream [format "%s %s %s %.1f %.1f" {*}$swap]
 }
 close $stream
-utl::info FLW 988 "Boundary trim: [llength $swaps] clock cells took another threshold."
-boundary_report "After boundary trim" $windows
-write_db $results/6_1_fill.odb
+utl::info FLW 988 "Boundary trim at $stage: [llength $swaps] clock cells took another threshold."
+boundary_report "After boundary trim at $stage" $windows
+write_db $database

@@ -94,9 +94,10 @@ RSP_TOP_GRT_MARGINS = HOLD_SLACK_MARGIN=$(RSP_TOP_GRT_HOLD_MARGIN) \
   RSP_TOP_GRT_MAX_WIRE=$(RSP_TOP_GRT_MAX_WIRE)
 rsp_top-grt: rsp_top-routing-view
 	+$(RSP_TOP_STAGE) grt --script $(CURDIR)/flow/rsp_top/hold_corner.tcl \
-	  $(CURDIR)/flow/rsp_top/eco_common.tcl -- \
+	  $(CURDIR)/flow/rsp_top/eco_common.tcl $(RSP_TOP_BOUNDARY_TRIM_SCRIPTS) -- \
 	  "$(RSP_TOP_ORFS) $(RSP_TOP_GRT_MARGINS) \
 	    SKIP_INCREMENTAL_REPAIR=$(if $(filter 0,$(RSP_TOP_GRT_REPAIR)),1,0) do-5_1_grt" \
+	  $(call RSP_TOP_BOUNDARY_TRIM_STEP,$(RSP_TOP_VARIANT),grt) \
 	  "$(RSP_TOP_ORFS) $(RSP_TOP_GRT_MARGINS) CORNERS=fast RSP_TOP_HOLD_CORNER=fast \
 	    RSP_TOP_HOLD_MODE=func RSP_TOP_CORE_PORT_HOLD_MARGIN=$(RSP_TOP_CORE_PORT_HOLD_MARGIN) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/rsp_top/hold_corner.tcl RUN_LOG_NAME_STEM=5_1_grt_hold_fast" \
@@ -171,17 +172,21 @@ RSP_TOP_THRESHOLD_STEPS = $(if $(filter 1,$(RSP_TOP_ECO_THRESHOLD)), \
   $(call RSP_TOP_THRESHOLD_SESSION,fast,func) $(call RSP_TOP_THRESHOLD_SESSION,fast,shift) \
   $(call RSP_TOP_THRESHOLD_SESSION,slow,func) $(call RSP_TOP_THRESHOLD_SESSION,slow,shift))
 # 1: the clock cells above the registers that face the engines take another threshold where
-# that brings the registers deeper into their boundary windows, on the routed top's extracted
-# parasitics with every wire kept (flow/rsp_top/boundary_trim.tcl), ahead of the threshold
-# steps. The registers' hold may not fall under RSP_TOP_BOUNDARY_HOLD_FLOOR ps nor their setup
-# under RSP_TOP_BOUNDARY_SETUP_FLOOR ps, unless it stood lower before.
+# that brings the registers deeper into their boundary windows (flow/rsp_top/boundary_trim.tcl),
+# with every wire kept: at global route ahead of its hold sessions, and in the closing ECO on
+# the routed top's extracted parasitics ahead of the threshold steps. There the registers'
+# hold may not fall under RSP_TOP_BOUNDARY_HOLD_FLOOR ps nor their setup under
+# RSP_TOP_BOUNDARY_SETUP_FLOOR ps, unless it stood lower before.
 RSP_TOP_BOUNDARY_TRIM ?= 1
 RSP_TOP_BOUNDARY_HOLD_FLOOR ?= 5
 RSP_TOP_BOUNDARY_SETUP_FLOOR ?= 10
+RSP_TOP_BOUNDARY_TRIM_SCRIPTS = $(if $(filter 1,$(RSP_TOP_BOUNDARY_TRIM)), \
+  $(CURDIR)/flow/rsp_top/boundary_trim.tcl $(CURDIR)/flow/rsp_top/boundary_common.tcl)
+# $(1): the flow variant, $(2): grt or route
 RSP_TOP_BOUNDARY_TRIM_STEP = $(if $(filter 1,$(RSP_TOP_BOUNDARY_TRIM)), \
-  "$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_ECO_VARIANT) run \
-    RUN_SCRIPT=$(CURDIR)/flow/rsp_top/boundary_trim.tcl RUN_LOG_NAME_STEM=6_boundary_trim \
-    RSP_BOUNDARY_HOLD_FLOOR=$(RSP_TOP_BOUNDARY_HOLD_FLOOR) \
+  "$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(1) run \
+    RUN_SCRIPT=$(CURDIR)/flow/rsp_top/boundary_trim.tcl RUN_LOG_NAME_STEM=$(if $(filter grt,$(2)),5_1,6)_boundary_trim \
+    RSP_BOUNDARY_TRIM_STAGE=$(2) RSP_BOUNDARY_HOLD_FLOOR=$(RSP_TOP_BOUNDARY_HOLD_FLOOR) \
     RSP_BOUNDARY_SETUP_FLOOR=$(RSP_TOP_BOUNDARY_SETUP_FLOOR)")
 # The touch-up and the threshold steps, when on, are part of the ECO's stage, and their
 # scripts inputs of the stage.
@@ -190,7 +195,7 @@ RSP_TOP_ECO_STAGE = +$(RSP_TOP_STAGE) eco --results $(RSP_TOP_ECO_RESULTS) \
   $(if $(RSP_TOP_ECO_SCRIPTS),--script $(RSP_TOP_ECO_SCRIPTS))
 RSP_TOP_ECO_SCRIPTS = $(if $(filter 1,$(RSP_TOP_ECO_TOUCHUP)),$(CURDIR)/flow/rsp_top/eco_touchup.tcl) \
   $(if $(filter 1,$(RSP_TOP_ECO_THRESHOLD)),$(CURDIR)/flow/rsp_top/threshold_eco.tcl) \
-  $(if $(filter 1,$(RSP_TOP_BOUNDARY_TRIM)),$(CURDIR)/flow/rsp_top/boundary_trim.tcl)
+  $(RSP_TOP_BOUNDARY_TRIM_SCRIPTS)
 RSP_TOP_ECO_TOUCHUP_STEP = $(if $(filter 1,$(RSP_TOP_ECO_TOUCHUP)),"$(MAKE) rsp_top-touchup \
   RSP_TOP_VARIANT=$(RSP_TOP_VARIANT) RSP_TOP_TOUCHUP_LEAF_SLEW=$(RSP_TOP_TOUCHUP_LEAF_SLEW)")
 .PHONY: rsp_top-eco rsp_top-touchup
@@ -208,7 +213,8 @@ else
 	  "for suffix in odb sdc spef; do \
 	    cp $(RSP_TOP_RESULTS)/6_final.\$$suffix $(RSP_TOP_ECO_RESULTS)/6_1_fill.\$$suffix; \
 	  done" \
-	  $(RSP_TOP_BOUNDARY_TRIM_STEP) $(RSP_TOP_ECO_TOUCHUP_STEP) $(RSP_TOP_THRESHOLD_STEPS)
+	  $(call RSP_TOP_BOUNDARY_TRIM_STEP,$(RSP_TOP_ECO_VARIANT),route) $(RSP_TOP_ECO_TOUCHUP_STEP) \
+	  $(RSP_TOP_THRESHOLD_STEPS)
 endif
 	$(MAKE) rsp_top-handoff RSP_TOP_VARIANT=$(RSP_TOP_VARIANT)
 
