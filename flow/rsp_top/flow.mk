@@ -117,12 +117,14 @@ rsp_top-final: rsp_top-routing-view
 
 # Netlist and estimated parasitics of the tree stage (flow/rsp_top/tree_views.tcl), so that
 # flat sessions (scripts/signoff/flat_sta.py) can judge a tree before it is routed
+# (RSP_TOP_TREE_VIEWS_STAGE = 5_1_grt: the global route's instead)
 RSP_TOP_TREE_VIEWS = $(RSP_TOP_WORK)/tree_views
+RSP_TOP_TREE_VIEWS_STAGE ?= 4_cts
 .PHONY: rsp_top-tree-views
 rsp_top-tree-views:
 	mkdir -p $(RSP_TOP_TREE_VIEWS)
 	$(RSP_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rsp_top/tree_views.tcl RUN_LOG_NAME_STEM=tree_views \
-	  TREE_VIEWS_DATABASE=$(RSP_TOP_RESULTS)/4_cts.odb TREE_VIEWS_DIR=$(RSP_TOP_TREE_VIEWS)
+	  TREE_VIEWS_DATABASE=$(RSP_TOP_RESULTS)/$(RSP_TOP_TREE_VIEWS_STAGE).odb TREE_VIEWS_DIR=$(RSP_TOP_TREE_VIEWS)
 	$(PYTHON) scripts/signoff/tree_spef.py $(RSP_TOP_TREE_VIEWS)
 
 # Closing ECO on the routed top, a variant of its own (eco, from base): repair on extracted

@@ -1,4 +1,5 @@
-# Netlist and estimated parasitics of the top at its tree stage, for flat trial sessions
+# Netlist and estimated parasitics of the top at its tree or global-route stage, for flat trial
+# sessions
 source $::env(SCRIPTS_DIR)/util.tcl
 
 foreach library $::env(SLOW_LIB_FILES) {
@@ -19,8 +20,14 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 close $stream
-set_wire_rc -clock -resistance $::env(RSP_HTREE_WIRE_RES) -capacitance $::env(RSP_HTREE_WIRE_CAP)
-estimate_parasitics -placement -spef_file $out/htree.spef
-set_wire_rc -clock -resistance $::env(RSP_CLOCK_WIRE_RES) -capacitance $::env(RSP_CLOCK_WIRE_CAP)
-estimate_parasitics -placement -spef_file $out/leaf.spef
+# A database with global routes (5_1_grt.odb) is estimated from them, once for both files.
+if {[grt::have_routes]} {
+  estimate_parasitics -global_routing -spef_file $out/htree.spef
+  file copy -force $out/htree.spef $out/leaf.spef
+} else {
+  set_wire_rc -clock -resistance $::env(RSP_HTREE_WIRE_RES) -capacitance $::env(RSP_HTREE_WIRE_CAP)
+  estimate_parasitics -placement -spef_file $out/htree.spef
+  set_wire_rc -clock -resistance $::env(RSP_CLOCK_WIRE_RES) -capacitance $::env(RSP_CLOCK_WIRE_CAP)
+  estimate_parasitics -placement -spef_file $out/leaf.spef
+}
 utl::info FLW 989 "Tree views of $::env(TREE_VIEWS_DATABASE) in $out."
