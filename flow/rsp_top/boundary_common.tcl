@@ -217,10 +217,9 @@ proc register_slacks {pins} {
 }
 
 # A swap leaves the estimated parasitics of the cell's nets invalid, so that they would be
-# timed without wire, so where they are estimated (::boundary_estimated) they are estimated
-# again: at the tree stage an H-tree net at the H-tree's rate and any other at the tree
-# builder's, as clock_parasitics does, and at global route from the routes. Extracted
-# parasitics stay as read.
+# timed without wire, so at the tree stage (::boundary_estimated placement) they are estimated
+# again, an H-tree net at the H-tree's rate and any other at the tree builder's, as
+# clock_parasitics does. Parasitics read from a file stay as read.
 proc boundary_swap {inst master} {
   $inst swapMaster $master
   if {![info exists ::boundary_estimated] || $::boundary_estimated eq ""} {

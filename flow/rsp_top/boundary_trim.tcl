@@ -27,8 +27,14 @@ if {$stage eq "grt"} {
     utl::error FLW 983 "5_1_grt.odb holds no global routes."
   }
   source $::env(LAYER_PARASITICS_FILE)
-  estimate_parasitics -global_routing
-  set ::boundary_estimated global_routing
+  # A swap leaves a net's estimate invalid, and estimated again one net at a time it would take
+  # the placement's wire rate instead of its routes. On run rsp_top 21 that put the bridge's
+  # registers 38 ps later in the trim than in the global route's own estimate afterwards. So
+  # the estimate is written out once and read back as parasitics, which a swap leaves alone.
+  estimate_parasitics -global_routing -spef_file $results/5_1_boundary_trim.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/5_1_boundary_trim.spef
+  }
   set floors {}
 } elseif {$stage eq "route"} {
   set database $results/6_1_fill.odb
