@@ -52,6 +52,12 @@ source $flow_dir/boundary_common.tcl
 set ::clock_tree_built 1
 source $::env(RSP_TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
+# The tree stage's exceptions for a two-corner session (post_cts.tcl): the divided clock takes
+# the slow corner's latency up to its divider at the fast corner too, which reads hold into and
+# out of axi_clk some 300 ps short. Left in, those figures barred every swap above the bridge's
+# registers in the first routed trim of run rsp_top 21. The one-corner sign-off times them.
+set_false_path -hold -from [get_clocks axi_clk]
+set_false_path -hold -to [get_clocks axi_clk]
 
 set engines [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "rsp_engine" ? $inst : [continue]}}]
