@@ -274,10 +274,11 @@ proc pin_margins {pins windows} {
 # another threshold has the same outline, pins and metal, and an SLVT cell taken to RVT adds
 # about three times as much delay at SS as at FF, which the engines' registers need: they run
 # later than the top's at SS and earlier at FF. A swap stays where the least margin of the
-# registers below the cell grows by a tenth of a ps or more, the top's latest register stays
-# within insertion_limit ps at SS (or no later than it was) and, with floors given, neither
-# their hold nor their setup falls under its floor or below where it stood. Returns the swaps
-# as {cell master_before master_after margin_before margin_after}.
+# registers below the cell grows by a tenth of a ps or more, no pin goes over its slew limit,
+# the top's latest register stays within insertion_limit ps at SS (or no later than it was)
+# and, with floors given, neither their hold nor their setup falls under its floor or below
+# where it stood. Returns the swaps as {cell master_before master_after margin_before
+# margin_after}.
 proc boundary_swaps {windows margin_limit insertion_limit {hold_floor -Inf} {setup_floor -Inf}} {
   set block [ord::get_db_block]
   set below [boundary_clock_cells $windows]
@@ -302,6 +303,7 @@ proc boundary_swaps {windows margin_limit insertion_limit {hold_floor -Inf} {set
       set own [$inst getMaster]
       sta::worst_slack_cmd max
       set latest [latest_arrival [concat $watched $pins]]
+      set slews [sta::max_slew_violation_count]
       set slacks {}
       set best $own
       set best_margin $before
@@ -312,7 +314,8 @@ proc boundary_swaps {windows margin_limit insertion_limit {hold_floor -Inf} {set
         boundary_swap $inst $twin
         set trial [pin_margins $pins $windows]
         set margin [tcl::mathfunc::min {*}[dict values $trial]]
-        if {$margin <= $best_margin + 0.1 || [latest_arrival [concat $watched $pins]] > max($latest, $insertion_limit)} {
+        if {$margin <= $best_margin + 0.1 || [latest_arrival [concat $watched $pins]] > max($latest, $insertion_limit) ||
+            [sta::max_slew_violation_count] > $slews} {
           continue
         }
         # Slacks need required times of the whole cone, so they are read only for a swap that
