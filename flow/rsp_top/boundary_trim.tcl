@@ -68,6 +68,50 @@ set windows [boundary_windows $engines $port_clocks $rooms]
 boundary_report "Before boundary trim at $stage" $windows
 
 set swaps [boundary_swaps $windows $::env(RSP_BOUNDARY_MARGIN) $::env(RSP_BOUNDARY_INSERTION) {*}$floors]
+# Slew touch-up on the routed top: a cell that drives a pin over its slew limit at SS takes its
+# faster threshold twin where that clears the pin, since the threshold step that follows
+# refuses any slew miss and nothing after detailed routing may add a buffer. The first routed
+# build of run rsp_top 21 left one such data net (place18632/A, 365 ps against 320) out of
+# its route.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set pins {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        set pin [sta::find_pin [string map {"\\" ""} $name]]
+      }
+      if {$pin eq "NULL"} {
+        utl::error FLW 980 "The slew report names $name, which is no pin."
+      }
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+if {$stage eq "route"} {
+  foreach pin [slew_violators] {
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set own [$inst getMaster]
+      set before [sta::max_slew_violation_count]
+      foreach twin [threshold_twins $own] {
+        boundary_swap $inst $twin
+        sta::worst_slack_cmd max
+        if {[sta::max_slew_violation_count] < $before} {
+          lappend swaps [list [$inst getName] [$own getName] [$twin getName] 0 0]
+          utl::info FLW 981 "Slew touch-up: [$inst getName] from [$own getName] to [$twin getName] for [get_full_name $pin]."
+          break
+        }
+        boundary_swap $inst $own
+      }
+    }
+  }
+}
+
 set stream [open $results/boundary_trim_$stage.txt w]
 puts $stream "# cell, master before, master after, least margin before and after (ps)"
 foreach swap $swaps {
