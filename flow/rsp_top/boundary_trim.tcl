@@ -31,9 +31,10 @@ if {$stage eq "grt"} {
   # the placement's wire rate instead of its routes. On run rsp_top 21 that put the bridge's
   # registers 38 ps later in the trim than in the global route's own estimate afterwards. So
   # the estimate is written out once and read back as parasitics, which a swap leaves alone.
+  # With both corners loaded the estimate writes a file for each (5_1_boundary_trim_slow.spef).
   estimate_parasitics -global_routing -spef_file $results/5_1_boundary_trim.spef
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $results/5_1_boundary_trim.spef
+    read_spef -corner $corner $results/5_1_boundary_trim_$corner.spef
   }
   set floors {}
 } elseif {$stage eq "route"} {
