@@ -312,6 +312,14 @@ aspect-ratio goal, is judged now that the locked goal divides ``die_width_um`` b
        ``u_out_arbiter/g_engine[2].beat_first``, slack positive
      - 100 ps
 
+The miss comes from the top's clock tree: the engine's result, credit and response flops sit up
+to 38 ps later behind its clock pin than its result data flops, and the top's registers that
+face them were clocked by the top's mean. With the uncertainty and the derates on the clock
+paths beyond the H-tree root, a boundary path starts at 88 to 95 ps of the 100 ps at SS, so the
+two registers may differ by a few ps only (runs/rsp_top_21_boundary_skew.rst). The fix is in the
+top's tree scripts and comes with release 1.6; the engine does not change, so its views stay as
+delivered.
+
 Every check of the sign-off command passes on the top's run in ``make signoff``, among them
 setup (+59.2 ps), hold in both modes (+4.0 ps at FF), slew and capacitance, drc, lvs,
 routing and IR drop (1.68%). Flat setup (+33.5 ps), flat hold (+0.8 ps at FF in shift mode,

@@ -818,6 +818,50 @@ the top's at SS and 24.1 ps before them at FF.
 Engine-to-top paths diverge at the H-tree root, so 5% OCV on about 500 ps of uncommon clock
 costs roughly 25 ps of hold at FF. The partition budgets leave that margin.
 
+Skew across the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path between an engine register and a top register counts the difference of the two
+registers' clock arrivals, the uncertainty, and the derates on the parts of the two clock
+paths that they do not share. The paths part at the H-tree root, about 150 ps after the clk pin
+at SS, so the reconvergence credit is only about 21 ps and the derates on the remaining 360 to
+440 ps of each path take 48 to 55 ps more. A setup path across the boundary therefore starts at
+88 to 95 ps of its 100 ps before its registers differ at all (72 to 78 ps at FF), and a hold path
+at -58 to -65 ps (-42 to -48 ps at FF). In other words, a top register that captures from an
+engine register may be clocked at most 5 ps ahead of it at SS and at most 35 ps behind it, and
+22 and 52 ps at FF; a top register that launches into the engine has the same window the other
+way round. The figures come from the flat timing of release 1.3 (run rsp_top 18) and are the
+rooms ``RSP_BOUNDARY_ROOM_SLOW`` and ``RSP_BOUNDARY_ROOM_FAST`` of the top's configuration.
+
+The engine's own registers do not line up with its mean. Its result data flops sit 230 ps
+behind its clock pin at SS on a gated branch, and the output queue's control flops
+(``res_first``, ``res_valid``), the issue unit's credit flop and the configuration response
+flops 261 to 268 ps behind it on the ungated tree. The engine's view lists the earliest and
+latest of these arrivals for every port, at SS and at FF (``rsp_engine_SS_clocks.txt`` and
+``rsp_engine_FF_clocks.txt`` beside the Liberty views), so the top can place its own register
+for each crossing.
+
+The top's tree stage gives every top register on a boundary path a window of arrivals at each
+corner, from the arrival at the engine's clock pin, the engine's figures for the port and the
+rooms above (``flow/rsp_top/boundary_pads.tcl``). A register less than 8 ps inside its window
+at either corner, and early in it, gets pad buffers at its clock pin, shared by the registers of
+its group on the same leaf, a round at a time, and a pad stays only where the group's least
+margin grows. The clock cells above such registers then take another threshold of the same
+size where that brings them deeper into their windows: the leaf buffers, the cell above them,
+and the top's own branch of the H-tree below its tap (legs, strip roots and their pads). An
+SLVT clock buffer taken to RVT adds about 14 ps at SS and 5 ps at FF, which suits the
+crossings, since the engines' trees are mostly cells and the top's mostly wire: the engines'
+registers run later than the top's at SS and earlier at FF. No swap may take the top's latest
+register past 590 ps at SS.
+
+The tree stage works on its wire estimate, which missed the routed tree by 14 ps (release 1.3)
+and 28 ps (run rsp_top 21's first build) at the top's registers, and by 9 to 13 ps between
+the engines' taps. The threshold swaps therefore run again on the global route's parasitics,
+before the stage's hold repair, and once more in the closing ECO on the routed top's extracted
+parasitics with every wire kept (``flow/rsp_top/boundary_trim.tcl``). There a swap must also
+keep the registers' hold above 5 ps and their setup above 10 ps, or where they stood, since
+nothing repairs hold after it.
+
 Power grid
 ----------
 

@@ -306,6 +306,19 @@ the early and the late arrival, which removes the derates.
      - Synthesized cells and macros over the routed core, 54% within the floorplan
        check's 1.5 points, with the routed figure printed beside it
 
+Two tools read the boundary paths apart without judging them. ``boundary_clocks.tcl``, given
+to ``flat_sta.py`` as ``--extra``, writes for the worst path into every boundary endpoint the
+launch and capture arrivals (early and late) and the last pin that both clock paths share, with
+its own arrivals. ``boundary_skew.py`` groups those paths by direction and unit, counts the
+paths over a threshold (80 ps) and takes each group's worst clock share apart into the nominal
+difference of the two registers, the derates beyond the reconvergence credit and the
+uncertainty. For a tree that is not routed yet, ``make rsp_top-tree-views`` writes the tree
+stage's netlist and two estimates of its parasitics (the H-tree's nets at their own rate), and
+``tree_spef.py`` joins them into the file that the flat sessions read. Run rsp_top 21 used both
+on release 1.3 and on every trial of the boundary fix. ``tests/test_boundary_tools.py`` checks
+the decomposition on release 1.3's worst path and the failures on a stopped session, an
+unparsed line, a path inside one level and a missing H-tree net.
+
 With ``--engine-copies 0`` the session times one netlist alone. Run on the routed engine
 with its own SDC, it gave exactly the sign-off command's figures (setup +9.3 ps at SS, hold
 +2.5 ps at FF, 58.2 ps of skew), which is how the session was checked.
