@@ -357,6 +357,18 @@ is the global router's, and area is the standard-cell area without macros.
      - 0 (frozen: no net rerouted); sign-off drc and routing pass
      - 6,146.6 (sign-off)
      - :doc:`rsp_top_20_leakage`, :doc:`rsp_top_20_acceptance`
+   * - rsp_top 21 (development builds toward release 1.6)
+     - top
+     - tree stage d3a9fed, later stages 445bbcd, on clones over release 1.3's build
+     - boundary skew fix: pads and threshold swaps at the tree stage, global route and on the
+       routed top; routed and trimmed, closing ECO stopped on one slew miss (FLW-0812)
+     - flat +30.9 (flow extraction)
+     - 0
+     - flat +3.4 (flow extraction); boundary skew 98.5 (SS), 86.7 (FF)
+     - 0 after 13 of 40 passes
+     - 0 (router); no sign-off run
+     - -
+     - :doc:`rsp_top_21_boundary_skew`
    * - rsp_top 12
      - top
      - 667d0c0

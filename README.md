@@ -11,49 +11,40 @@ AXI4-Lite register block.
 
 ![Routed top, release 1.3](runs/images/rsp_top_18_small.png)
 
-The routed top of releases 1.2 and 1.3 (run rsp_top 18): eight square engines in two rows of four,
-row 1 mirrored, the dispatcher and register block in the west strip, the output arbiter in
-the east strip, 552.3 x 265.1 um (2.08:1). runs/images/rsp_top_18_route.png is the larger
-picture.
+The routed top of release 1.3 (run rsp_top 18): eight square engines in two rows of four, row
+1 mirrored, the dispatcher and register block in the west strip, the output arbiter in the
+east strip, 552.3 x 265.1 um (2.08:1). runs/images/rsp_top_18_route.png is the larger picture.
 
-**Release 1.3 is commit b32595e. Both levels are signed off: the engine and the top give
-`SIGNOFF PASS` and their `--release` runs pass** (runs/rsp_top_18_release_1_3.rst). Release 1.3
-is release 1.2's design; only the limits, documents and records changed, so nothing was rebuilt:
-the top is run rsp_top 18 and the engine run rsp_engine 10. The locked aspect-ratio goal
-divides `die_width_um` by `die_height_um` (2.08 against 1.8 to 2.2). The engine was also timed
-alone against its hand-off budgets (constraints/rsp_engine.budget.sdc, `make engine-budgets`):
-the result link and scan input groups miss hold there by 24.9 and 1.1 ps, within the 25 ps
-margin that the budgets' `-min` figures hold, while flat timing passes them (doc/specification.rst,
-Budgets from flat timing). **One target of the specification is missed: skew across the
-hierarchy.** Since commit f2f63c6 the flat sessions keep the worst path into every boundary
-endpoint, not the 20 worst by slack, and the skew script reads 135.4 ps at SS (94.9 ps at FF)
-on `u_engine_2/u_output_queue/result_free` into `u_out_arbiter/g_engine[2].beat_first`, over
-100 ps. Releases 1.2 to 1.4 passed the script only because that path was outside its window.
-`make signoff` on release 1.3's build now ends `SIGNOFF SUMMARY OPEN`, with the row pending in
-signoff/pending (runs/rsp_top_20_leakage.rst); the fix is in the clock tree's padding and was
-not made. Release 1.2 (commit 9c5d132) gave the same figures with the top open on the old
-goal; release 1.1 (commit 1c449a5) missed flat hold by 4.0 ps and release 1.0 (commit e4ee431)
-missed insertion (624 ps).
+**The handed-off release is 1.3 (commit b32595e), and it is not signed off.** Both levels give
+`SIGNOFF PASS`, but one target of the specification is missed: skew across the hierarchy reads
+135.4 ps at SS on `u_engine_2/u_output_queue/result_free` into
+`u_out_arbiter/g_engine[2].beat_first`, against 100 ps, so `make signoff` ends
+`SIGNOFF SUMMARY OPEN` with the row pending. **Release 1.6, which fixes it, is not built yet.**
+The fix is in the top's clock tree scripts (runs/rsp_top_21_boundary_skew.rst): the engine's
+view gives each port's register arrivals, and the top pads and trims its own registers into
+the windows that the limit leaves. On a development build of the top from its tree stage (run
+rsp_top 21, at commit 445bbcd) flat sessions on the flow's own extraction read 98.5 ps at SS and
+86.7 ps at FF, with flat setup +30.9 ps, hold +3.4 ps, insertion 578 ps and tap spread 4.7 ps;
+that build's closing ECO stopped on one data net over its slew limit (365 ps against 320 at SS),
+so it has no hand-off database and no sign-off run.
 
-**Release 1.5 (commit 805a6b7) is the leakage ECO's second build on release 1.3's routed
-databases** (runs/rsp_top_20_leakage.rst, runs rsp_engine 12 and rsp_top 20). Every cell that
-keeps 10 ps of setup at SS in both modes and is no clock cell and on no port net moved to a
-slower threshold in place, registers included: 10,633 engine cells and 16,946 top cells, with
-every placement, wire and via kept (sign-off's frozen check: only `cells_resized`). The top's
-swaps keep the engine's port budgets, and `make acceptance` passes its port-budget check (least
-margin 0.2 ps). Leakage at TT fell from 0.8641 to 0.8106 mW in the engine (93.8%) and from
-0.1437 to 0.0837 mW in the top's own cells (58.2%, under the 60% goal); at SS from 1.4111 to
-1.0500 and from 1.0772 to 0.6257 mW. Total power fell from 33.05 to 32.85 mW and from 270.32 to
-268.53 mW. Sign-off reads setup +10.0 / +10.1 ps and hold +8.5 / +9.1 ps, and flat timing across both levels setup +10.0 ps and hold +5.5 ps (release 1.3: +33.5 and +0.8 ps); insertion, tap spread, hold buffers, SLVT share, chains and utilization pass, and skew is release 1.3's (135.5 ps, missed). The
-engine's 60% goal is out of reach: its six SRAMs alone leak 89.5% of its release figure. So the
-engine's leakage configuration is `SIGNOFF OPEN` on that goal, and the top's on `levels` (the
-engine's verdict) alone; every other check passes, and no `--release` run was made on them.
-**The handed-off database stays release 1.3's** (`make handoff`);
-`make handoff RSP_HANDOFF_DATABASE=leakage` delivers the ECO's.
+## Releases
 
-Release 1.4 (commit ea71cd8, runs/rsp_top_19_leakage.rst) was the ECO's first build: it
-swapped combinational cells only (6,517 and 8,424), reached 0.8210 and 0.1045 mW, and its top
-took up to 167.7 ps more of the boundary than the budgets allow. Release 1.5 replaces it.
+| Release | Commit | Build | Sign-off | Record |
+| --- | --- | --- | --- | --- |
+| 1.0 | e4ee431 | clean checkout, runs rsp_engine 10 and rsp_top 15 | engine signed off; top missed insertion (624 ps) | runs/rsp_top_15_release.rst |
+| 1.1 | 1c449a5 | clean checkout, run rsp_top 17 | engine signed off; top open on the aspect-ratio goal and flat hold (-4.0 ps) | runs/rsp_top_17_release.rst |
+| 1.2 | 9c5d132 | clean checkout, run rsp_top 18 | engine signed off; top open on the aspect-ratio goal only (a misstated limit) | runs/rsp_top_18_release.rst |
+| 1.3 | b32595e | release 1.2's build | both levels `SIGNOFF PASS` with `--release` runs; since commit f2f63c6 the skew script fails it (135.4 ps) | runs/rsp_top_18_release_1_3.rst |
+| 1.4 | ea71cd8 | leakage ECO on release 1.3 (runs rsp_engine 11, rsp_top 19) | leakage configurations `SIGNOFF OPEN` on both 60% goals; acceptance failed its port budgets | runs/rsp_top_19_leakage.rst |
+| 1.5 | 805a6b7 | leakage ECO, second build (runs rsp_engine 12, rsp_top 20) | top's leakage goal met, engine's open (its SRAMs); acceptance passes | runs/rsp_top_20_leakage.rst |
+
+Releases 1.4 and 1.5 are the leakage ECO on release 1.3's routed databases; the hand-off stays
+release 1.3's (`make handoff`), and `make handoff RSP_HANDOFF_DATABASE=leakage` delivers the
+ECO's. The ECO swapped 10,633 engine cells and 16,946 top cells to slower thresholds in place,
+and brought leakage at TT from 0.8641 to 0.8106 mW in the engine and from 0.1437 to 0.0837 mW
+in the top's own cells. The engine's 60% goal is out of reach: its six SRAMs alone leak 89.5% of
+its release figure (signoff/pending).
 
 ## Targets and results
 
@@ -89,8 +80,11 @@ every boundary endpoint of each check (before, the 20 worst by slack, which pass
 to 1.4). Release 1.3's build then reads 135.4 ps at SS on
 `u_engine_2/u_output_queue/result_free` into `u_out_arbiter/g_engine[2].beat_first` (94.9 ps
 at FF), whose slack is positive: the arbiter's beat registers of engine 2 are clocked that far
-ahead of the engine's result registers. The fix is a change of the clock tree's padding and a
-new build, not made; the leakage ECO keeps every clock cell and reads the same. Until commit
+ahead of the engine's result registers. Of each such path's 135.4 ps, 41.7 ps is the registers'
+difference and 93.7 ps the uncertainty and the derates beyond the H-tree root, which leaves a
+few ps for the difference (doc/specification.rst, Skew across the boundary). The fix is in the
+top's clock tree scripts and not yet in a release (runs/rsp_top_21_boundary_skew.rst); the
+leakage ECO keeps every clock cell and reads the same as release 1.3. Until commit
 a3abf3b the figure was OpenSTA's own `clk_skew`, which on hold paths counts the reconvergence
 credit against the path; release 1.0 read 126 ps (SS) and 118 ps (FF) that way and 75 ps and
 79 ps the new way.
@@ -108,11 +102,7 @@ credit against the path; release 1.0 read 126 ps (SS) and 118 ps (FF) that way a
 | four-state reset simulation, scan shift simulation | `make xcheck` passes on release 1.3's synthesized netlists and `make scan-shift` on its databases (all 8 engine chains and 80 top chains) |
 | flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run by `make signoff` on release 1.3: all pass but skew (135.4 ps at SS, pending), `SIGNOFF SUMMARY OPEN` since commit f2f63c6 |
 | hand-off views (`make handoff`) and acceptance records (`make acceptance`) | made from release 1.3 (15 views, every check passed; runs/rsp_top_18_acceptance.rst, whose figures equal release 1.1's, with the engine against its budget SDC; the port-budget check passes against the budgets written from release 1.1) |
-| release 1.1 | commit 1c449a5, runs/rsp_top_17_release.rst: engine signed off; top not signed off, on the aspect-ratio goal and flat hold |
-| release 1.2 | commit 9c5d132, runs/rsp_top_18_release.rst (run rsp_top 18, first built at b44999b: runs/rsp_top_18_threshold_eco.rst): engine signed off and released; every project script passes; the top's one open item was the aspect-ratio goal (`limit:`) |
-| release 1.3 | commit b32595e, runs/rsp_top_18_release_1_3.rst: both levels signed off and released (`SIGNOFF PASS`, `--release` passing), every project script passed as it stood; the same build as release 1.2. The skew script with every boundary endpoint (commit f2f63c6) fails it (135.4 ps) |
-| release 1.4 (leakage ECO, runs rsp_engine 11 and rsp_top 19) | commit ea71cd8, runs/rsp_top_19_leakage.rst: release 1.3's `make signoff` again `SIGNED OFF` on the same build; `make leakage` and the leakage configurations `SIGNOFF OPEN` on the 60% leakage goals (pending, unreachable within the ECO's rules); hand-off, xcheck and scan-shift pass on the ECO's databases; acceptance fails its port-budget check (listed) |
-| release 1.5 (leakage ECO, second build, runs rsp_engine 12 and rsp_top 20) | commit 805a6b7, runs/rsp_top_20_leakage.rst: registers swapped too, the top held to the engine's budgets; the top's leakage goal met (0.0837 mW), the engine's open (SRAMs 89.5%, pending), so both leakage configurations `SIGNOFF OPEN`; acceptance (port budgets), hand-off, xcheck and scan-shift pass on the ECO's databases; flat setup +10.0 ps, hold +5.5 ps; `SIGNOFF SUMMARY OPEN` (the engine's goal, the skew row) |
+| boundary skew fix (release 1.6, not built) | diagnosis on release 1.3 and development builds of the top from its tree stage (run rsp_top 21, runs/rsp_top_21_boundary_skew.rst); the top's tree scripts pad and trim its boundary registers into their windows (commits eba5f0c to 445bbcd); development build: boundary skew 98.5 ps (SS) and 86.7 ps (FF) by the flow's extraction, closing ECO stopped on a slew miss, no sign-off run |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
 
 ## Documents
@@ -152,6 +142,7 @@ synthesized top.
 | `rsp_engine-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco`, `-abstract` | engine flow by stage, restarting from the saved stage; `-eco` is the closing ECO on the routed database; `rsp_engine-build` runs them all |
 | `rsp_top-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-final`, `-eco`, `-handoff` | top flow by stage; `-eco` is the closing ECO on the routed database (by default a copy of it with the threshold step, `RSP_TOP_ECO_THRESHOLD` = 1) and ends with `-handoff`, which reads it again against the engine's abstract and writes the GDS; `rsp_top-build` runs them all |
 | `rsp_top-images`, `rsp_top-images-final` | pictures of the top after its clock tree and routed |
+| `rsp_top-tree-views` | the top's netlist and estimated parasitics at its tree stage (or at global route, `RSP_TOP_TREE_VIEWS_STAGE=5_1_grt`) in build/rsp_top/tree_views, for flat trial sessions (`scripts/signoff/flat_sta.py`, with `--extra scripts/signoff/boundary_clocks.tcl` and `scripts/signoff/boundary_skew.py` for the boundary paths by group) |
 | `signoff` | builds both levels first (`rsp_engine-build`, `rsp_top-build`), then runs the sign-off command at both levels and the project's own scripts (build/signoff/summary.txt); the four-state and scan shift simulations are separate targets |
 | `handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) and their manifest in build/handoff (doc/integration.rst, Views) |
 | `bench-engine`, `bench-top` | lock, design and bench checks of one level |
