@@ -852,7 +852,7 @@ and the top's own branch of the H-tree below its tap (legs, strip roots and thei
 SLVT clock buffer taken to RVT adds about 14 ps at SS and 5 ps at FF, which suits the
 crossings, since the engines' trees are mostly cells and the top's mostly wire: the engines'
 registers run later than the top's at SS and earlier at FF. No swap may take the top's latest
-register past 590 ps at SS.
+register past 590 ps at SS or put a pin over its slew limit.
 
 The tree stage works on its wire estimate, which missed the routed tree by 14 ps (release 1.3)
 and 28 ps (run rsp_top 21's first build) at the top's registers, and by 9 to 13 ps between
