@@ -362,11 +362,11 @@ is the global router's, and area is the standard-cell area without macros.
      - tree stage d3a9fed, later stages 445bbcd, on clones over release 1.3's build
      - boundary skew fix: pads and threshold swaps at the tree stage, global route and on the
        routed top; routed and trimmed, closing ECO stopped on one slew miss (FLW-0812)
-     - flat +30.9 (flow extraction)
+     - flat +30.9
      - 0
-     - flat +3.4 (flow extraction); boundary skew 98.5 (SS), 86.7 (FF)
+     - flat +3.4; boundary skew 98.5 (SS), 86.7 (FF)
      - 0 after 13 of 40 passes
-     - 0 (router); no sign-off run
+     - 0 (router); sign-off without the threshold step fails one slew pin
      - -
      - :doc:`rsp_top_21_boundary_skew`
    * - rsp_top 12

@@ -298,6 +298,16 @@ for: with 88 to 95 ps taken before the registers differ, centring each register 
 few ps either way. More paths are over 80 ps than before (1,628 setup and 1,268 hold paths at
 SS, against 1,200 and 1,005), and far fewer at FF (174 and 110, against 337 and 662).
 
+To read the build with the sign-off command's extraction as well, its closing ECO was run once
+more without the threshold step (``make rsp_top-eco RSP_TOP_ECO_THRESHOLD=0``: copy, routed
+trim, hand-off database), and ``signoff run signoff/rsp_top.toml`` ran on it. That database is
+not a candidate: it lacks the threshold step, and the sign-off command fails it on the slew
+miss below (``fail slew/func/SS: 1 pins over; worst place18632/A 0.3652 ns (at most 0.32)``),
+while its slack, clocks, corners, parasitics, routing, lvs and ir checks pass. Flat sessions on
+the sign-off extraction read the same figures as on the flow's: boundary skew 98.5 ps at SS and
+86.7 ps at FF, flat setup +30.9 ps and hold +3.4 ps, insertion 578 ps, tap spread 4.3 and
+4.7 ps.
+
 What stops this build
 ---------------------
 
@@ -305,11 +315,12 @@ What stops this build
   on one data net in the central channel: ``place18633`` drives ``place18632/A`` 174 um away,
   365 ps of slew at SS against 320. Clone d6, with release 1.3's tree on the same placement,
   routed that net within the limit. A faster threshold on its driver does not clear it, and
-  nothing after detailed routing may add a buffer, so no hand-off database, sign-off run or
-  ``make signoff`` was made on this build. The fix belongs before detailed routing (a larger
-  driver or a buffer on that wire at global route) and is not made.
-* The least boundary margin is 1.5 ps by the flow's extraction; the sign-off command's
-  extraction was not run on this build, so the skew figure is not yet the sign-off's.
+  nothing after detailed routing may add a buffer, so the build has no hand-off database of
+  the flow's own closing ECO and no ``make signoff``. The fix belongs before detailed routing
+  (a larger driver or a buffer on that wire at global route) and is not made.
+* The least boundary margin is 1.5 ps, by either extraction. The beat registers are the limit:
+  a leaf's threshold swap moves all of its registers by 4 to 14 ps at SS and about a third of
+  that at FF, coarser than their windows.
 * The engine's hand-off budgets were not written again, and ``make engine-budgets``,
   ``make acceptance``, ``make leakage`` and the release runs were not made: they belong to
   release 1.6's clean build.

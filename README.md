@@ -23,10 +23,10 @@ east strip, 552.3 x 265.1 um (2.08:1). runs/images/rsp_top_18_route.png is the l
 The fix is in the top's clock tree scripts (runs/rsp_top_21_boundary_skew.rst): the engine's
 view gives each port's register arrivals, and the top pads and trims its own registers into
 the windows that the limit leaves. On a development build of the top from its tree stage (run
-rsp_top 21, at commit 445bbcd) flat sessions on the flow's own extraction read 98.5 ps at SS and
-86.7 ps at FF, with flat setup +30.9 ps, hold +3.4 ps, insertion 578 ps and tap spread 4.7 ps;
-that build's closing ECO stopped on one data net over its slew limit (365 ps against 320 at SS),
-so it has no hand-off database and no sign-off run.
+rsp_top 21, at commit 445bbcd) flat sessions read 98.5 ps at SS and 86.7 ps at FF, with flat
+setup +30.9 ps, hold +3.4 ps, insertion 578 ps and tap spread 4.7 ps, on the sign-off command's
+extraction as on the flow's; that build's closing ECO stopped on one data net over its slew limit
+(365 ps against 320 at SS), which the sign-off command fails too, so it is no candidate.
 
 ## Releases
 
@@ -102,7 +102,7 @@ credit against the path; release 1.0 read 126 ps (SS) and 118 ps (FF) that way a
 | four-state reset simulation, scan shift simulation | `make xcheck` passes on release 1.3's synthesized netlists and `make scan-shift` on its databases (all 8 engine chains and 80 top chains) |
 | flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run by `make signoff` on release 1.3: all pass but skew (135.4 ps at SS, pending), `SIGNOFF SUMMARY OPEN` since commit f2f63c6 |
 | hand-off views (`make handoff`) and acceptance records (`make acceptance`) | made from release 1.3 (15 views, every check passed; runs/rsp_top_18_acceptance.rst, whose figures equal release 1.1's, with the engine against its budget SDC; the port-budget check passes against the budgets written from release 1.1) |
-| boundary skew fix (release 1.6, not built) | diagnosis on release 1.3 and development builds of the top from its tree stage (run rsp_top 21, runs/rsp_top_21_boundary_skew.rst); the top's tree scripts pad and trim its boundary registers into their windows (commits eba5f0c to 445bbcd); development build: boundary skew 98.5 ps (SS) and 86.7 ps (FF) by the flow's extraction, closing ECO stopped on a slew miss, no sign-off run |
+| boundary skew fix (release 1.6, not built) | diagnosis on release 1.3 and development builds of the top from its tree stage (run rsp_top 21, runs/rsp_top_21_boundary_skew.rst); the top's tree scripts pad and trim its boundary registers into their windows (commits eba5f0c to 445bbcd); development build: boundary skew 98.5 ps (SS) and 86.7 ps (FF), closing ECO stopped on a slew miss that sign-off fails too |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
 
 ## Documents
