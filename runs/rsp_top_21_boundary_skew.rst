@@ -303,7 +303,8 @@ more without the threshold step (``make rsp_top-eco RSP_TOP_ECO_THRESHOLD=0``: c
 trim, hand-off database), and ``signoff run signoff/rsp_top.toml`` ran on it. That database is
 not a candidate: it lacks the threshold step, and the sign-off command fails it on the slew
 miss below (``fail slew/func/SS: 1 pins over; worst place18632/A 0.3652 ns (at most 0.32)``),
-while its slack, clocks, corners, parasitics, routing, lvs and ir checks pass. Flat sessions on
+while its slack, clocks, corners, parasitics, routing, lvs and ir checks pass; its drc check had
+not ended after 50 minutes and the run was stopped there, without a verdict. Flat sessions on
 the sign-off extraction read the same figures as on the flow's: boundary skew 98.5 ps at SS and
 86.7 ps at FF, flat setup +30.9 ps and hold +3.4 ps, insertion 578 ps, tap spread 4.3 and
 4.7 ps.
