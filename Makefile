@@ -51,7 +51,7 @@ signoff:
 
 # Leakage ECO of both levels on the release's routed databases (flow/leakage_eco.tcl), then its
 # sign-off and the project's scripts on the ECO's databases, in build/signoff/summary-leakage.txt
-.PHONY: leakage signoff-leakage power-ss
+.PHONY: leakage signoff-leakage power-tt
 leakage:
 	$(MAKE) rsp_engine-build
 	$(MAKE) rsp_top-build
@@ -60,14 +60,14 @@ leakage:
 signoff-leakage: leakage
 	$(PYTHON) scripts/signoff/run_all.py --signoff $(SIGNOFF) --variant leakage
 
-# Power at SS of the release and of the leakage ECO, beside sign-off's TT figures (make -j4
-# power-ss runs the four side by side)
-POWER_SS_CONFIGS = rsp_engine rsp_top rsp_engine-leakage rsp_top-leakage
-power-ss: $(addprefix power-ss-,$(POWER_SS_CONFIGS))
+# Power and static IR drop at TT of the release and of the leakage ECO, beside sign-off's SS
+# figures (make -j4 power-tt runs the four side by side)
+POWER_TT_CONFIGS = rsp_engine rsp_top rsp_engine-leakage rsp_top-leakage
+power-tt: $(addprefix power-tt-,$(POWER_TT_CONFIGS))
 
-.PHONY: $(addprefix power-ss-,$(POWER_SS_CONFIGS))
-$(addprefix power-ss-,$(POWER_SS_CONFIGS)): power-ss-%:
-	$(SIGNOFF) run signoff/$*.toml -D power=SS --only power --out build/signoff/power_ss/$*
+.PHONY: $(addprefix power-tt-,$(POWER_TT_CONFIGS))
+$(addprefix power-tt-,$(POWER_TT_CONFIGS)): power-tt-%:
+	$(SIGNOFF) run signoff/$*.toml -D power=TT --only power,ir --out build/signoff/power_tt/$*
 
 -include flow/rsp_engine/flow.mk
 -include flow/rsp_top/flow.mk

@@ -1,8 +1,8 @@
 include = ["signoff/rsp_engine.limits.toml", "signoff/rsp_engine.common.toml", "signoff/power/$power.toml"]
 
-# Power corner: TT, or SS (signoff run ... -D power=SS)
+# Power and static IR drop at SS, the targets' corner (TT figures: signoff run ... -D power=TT)
 [vars]
-power = "TT"
+power = "SS"
 
 [files]
 synth = "build/rsp_engine/results/asap7/rsp_engine/base/1_2_yosys.v"

@@ -2,9 +2,9 @@
 # engine's leakage variant
 include = ["signoff/rsp_top.limits.toml", "signoff/rsp_top.common.toml", "signoff/power/$power.toml"]
 
-# Power corner: TT, or SS (signoff run ... -D power=SS)
+# Power and static IR drop at SS, the targets' corner (TT figures: signoff run ... -D power=TT)
 [vars]
-power = "TT"
+power = "SS"
 
 [files]
 synth = "build/rsp_top/results/asap7/rsp_top/base/1_2_yosys.v"

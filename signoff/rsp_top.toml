@@ -1,10 +1,11 @@
 include = ["signoff/rsp_top.limits.toml", "signoff/rsp_top.common.toml", "signoff/power/$power.toml"]
 
 # The hand-off database of the flow's variant base is eco; a trial variant's is VARIANT_eco
-# (signoff run ... -D handoff=r13_eco). Power is judged at TT, or at SS with -D power=SS.
+# (signoff run ... -D handoff=r13_eco). Power and static IR drop are judged at SS
+# (TT figures: -D power=TT).
 [vars]
 handoff = "eco"
-power = "TT"
+power = "SS"
 
 [files]
 synth = "build/rsp_top/results/asap7/rsp_top/base/1_2_yosys.v"

@@ -1,3 +1,3 @@
-# Power at the slow corner, where leakage is highest
+# Power and static IR drop at the slow corner, the targets' corner
 [power]
 corner = "SS"

@@ -1,3 +1,3 @@
-# Power at the typical corner, sign-off's default
+# Power and static IR drop at the typical corner, for figures beside sign-off's (make power-tt)
 [power]
 corner = "TT"

@@ -152,7 +152,7 @@ synthesized top.
 | `engine-budgets` | the signed-off engine timed alone against its budget SDC at SS and FF in both modes (build/acceptance/engine_budgets); `make acceptance` runs it first |
 | `rsp_engine-leakage`, `rsp_top-leakage` | the leakage ECO of each level on the release's routed database (variant `leakage`, flow/leakage_eco.tcl): cells with setup to spare, registers included (`RSP_ENGINE_LEAKAGE_FLOPS`, `RSP_TOP_LEAKAGE_FLOPS`), move to a slower threshold with every placement and wire kept; the engine's step also writes its views in build/rsp_engine/abstract_leakage, and the top's is timed and streamed with them and held to the engine's port budgets |
 | `leakage`, `signoff-leakage` | both levels' release builds and then their leakage ECOs; `signoff-leakage` adds the sign-off command on `signoff/rsp_engine-leakage.toml` and `signoff/rsp_top-leakage.toml` and the project's scripts on the ECO's databases (build/signoff/summary-leakage.txt) |
-| `power-ss` | power at SS (`-D power=SS`) of the release and of the leakage ECO at both levels, beside sign-off's TT figures (build/signoff/power_ss); `make -j4 power-ss` runs the four at once |
+| `power-tt` | power and static IR drop at TT (`-D power=TT`) of the release and of the leakage ECO at both levels, beside sign-off's SS figures (build/signoff/power_tt); `make -j4 power-tt` runs the four at once |
 
 With `RSP_HANDOFF_DATABASE=leakage`, `make handoff` delivers the leakage ECO's databases and
 engine views, and with `ACCEPTANCE_DATABASE=leakage` `make acceptance` records the ECO's top
