@@ -89,12 +89,19 @@ RSP_TOP_GRT_SLEW_MARGIN ?= 35
 # empty: no such limit, the default since 120 um did not finish in run rsp_top 13's trial.
 RSP_TOP_GRT_MAX_WIRE ?=
 RSP_TOP_GRT_REPAIR ?= 1
+# The slow hold session first buffers nets with a sink farther than this (um) from the driver
+# and an estimated slew there over this (ps), half the limit (flow/rsp_top/long_wires.tcl).
+RSP_TOP_LONG_WIRE ?= 100
+RSP_TOP_LONG_WIRE_SLEW ?= 160
+RSP_TOP_LONG_WIRE_BUFFER ?= BUFx4_ASAP7_75t_R
 RSP_TOP_GRT_MARGINS = HOLD_SLACK_MARGIN=$(RSP_TOP_GRT_HOLD_MARGIN) \
   SETUP_SLACK_MARGIN=$(RSP_TOP_GRT_SETUP_MARGIN) SLEW_MARGIN=$(RSP_TOP_GRT_SLEW_MARGIN) \
-  RSP_TOP_GRT_MAX_WIRE=$(RSP_TOP_GRT_MAX_WIRE)
+  RSP_TOP_GRT_MAX_WIRE=$(RSP_TOP_GRT_MAX_WIRE) RSP_TOP_LONG_WIRE=$(RSP_TOP_LONG_WIRE) \
+  RSP_TOP_LONG_WIRE_SLEW=$(RSP_TOP_LONG_WIRE_SLEW) RSP_TOP_LONG_WIRE_BUFFER=$(RSP_TOP_LONG_WIRE_BUFFER)
 rsp_top-grt: rsp_top-routing-view
 	+$(RSP_TOP_STAGE) grt --script $(CURDIR)/flow/rsp_top/hold_corner.tcl \
-	  $(CURDIR)/flow/rsp_top/eco_common.tcl $(RSP_TOP_BOUNDARY_TRIM_SCRIPTS) -- \
+	  $(CURDIR)/flow/rsp_top/eco_common.tcl $(CURDIR)/flow/rsp_top/long_wires.tcl \
+	  $(RSP_TOP_BOUNDARY_TRIM_SCRIPTS) -- \
 	  "$(RSP_TOP_ORFS) $(RSP_TOP_GRT_MARGINS) \
 	    SKIP_INCREMENTAL_REPAIR=$(if $(filter 0,$(RSP_TOP_GRT_REPAIR)),1,0) do-5_1_grt" \
 	  $(call RSP_TOP_BOUNDARY_TRIM_STEP,$(RSP_TOP_VARIANT),grt) \

@@ -87,8 +87,10 @@ global_route -start_incremental
 # The stage's slew repair meets the limit on its own estimate, and the incremental route
 # and legal placement after it can still lengthen a net: on run rsp_top 14 a buffer 120 um
 # from the beat gate of engine 1 then read 399 ps at SS. The slow session repairs slew once
-# more, with the stage's margin.
+# more, with the stage's margin, after the long wires have their buffers (long_wires.tcl).
 if {$corner eq "slow" && $mode eq "func"} {
+  source $flow_dir/long_wires.tcl
+  rsp_buffer_long_wires $::env(RSP_TOP_LONG_WIRE) $::env(RSP_TOP_LONG_WIRE_SLEW) $::env(RSP_TOP_LONG_WIRE_BUFFER)
   repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 }
 # The same margins as the stage's own repair (flow.mk, rsp_top-grt). Setup is only
