@@ -111,7 +111,7 @@ edge, so it has a budget like any other synchronous input.
 
 The Liberty views give the ``s_axi_*`` arcs against ``clk``, because a view cannot hold a
 clock that is made inside. Those paths belong to ``axi_clk``, whose rising edges are the
-``clk`` edges that follow a cycle with ``axi_phase`` high, so chip timing must give them the
+``clk`` edges that start a cycle with ``axi_phase`` high, so chip timing must give them the
 2.5 ns AXI period, for example by a two-cycle setup multicycle path with the hold check kept
 on the launch edge.
 
@@ -135,13 +135,13 @@ minimum length. What each reset clears is in the interface document (Resets).
    * - ``rst_n``
      - 8 ``clk`` cycles
      - the third ``clk`` edge after it falls
-     - ``seg_in_ready``, ``dlv_out_valid`` and ``ack_out_valid`` stay low until 6 ``clk``
-       cycles after it rises
+     - ``seg_in_ready`` rises on the sixth ``clk`` edge after ``rst_n`` rises, and
+       ``dlv_out_valid`` and ``ack_out_valid`` stay low until then
    * - ``axi_aresetn``
      - 4 ``axi_clk`` cycles (8 ``clk`` cycles)
      - the third ``axi_clk`` edge after it falls
      - the slave accepts no access until no engine command is outstanding, at most 64
-       ``clk`` cycles
+       ``clk`` cycles after it rises
 
 Scan
 ----

@@ -37,11 +37,11 @@ Clocks and resets
        owning chains ``8e`` to ``8e+7``), chains 64 to 79 through the top's own logic.
 
 The AXI clock ``axi_clk`` is made inside by a clock gate that passes every other ``clk``
-pulse. The gate is enabled by ``axi_phase`` after one register stage, so ``axi_clk`` rises
-on the ``clk`` edge that follows the cycle in which ``axi_phase`` was sampled high. The
-master must toggle ``axi_phase`` in every cycle (high, low, high, ...) so that it matches its
-own 400 MHz clock. The AXI4-Lite ports are timed against ``axi_clk``. The divider has no
-reset of its own and runs through both resets.
+pulse, with ``axi_phase`` registered once as its enable. Its rising edges are the ``clk``
+edges that start a cycle with ``axi_phase`` high. The master must toggle ``axi_phase`` in
+every cycle (high, low, high, ...) so that it matches its own 400 MHz clock. The AXI4-Lite
+ports are timed against ``axi_clk``. The divider has no reset of its own and runs through
+both resets.
 
 Segment input
 -------------
@@ -54,7 +54,8 @@ Segment input
      - Description
    * - ``seg_in_valid``
      - in
-     - A descriptor is offered.
+     - A descriptor is offered. The parser may change or withdraw a descriptor that has not
+       been accepted.
    * - ``seg_in_ready``
      - out
      - Driven from a register. A descriptor is accepted in every cycle with both high.
@@ -252,10 +253,16 @@ The slave has 32-bit data and an 8-bit byte address (``s_axi_awaddr[7:0]``,
 ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``,
 ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_arvalid``, ``s_axi_arready``,
 ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid`` and ``s_axi_rready``. It
-takes one access at a time and answers it before it accepts the next. An access whose
-address bits 1:0 are not zero gets SLVERR and changes nothing. Other unmapped addresses
-read as zero and ignore writes, with OKAY. Writes take effect byte by byte under
-``s_axi_wstrb``.
+takes one access at a time and answers it before it accepts the next. A read and a write
+offered together are taken in turn. A write is accepted on the edge of its AW and W
+handshakes, which the slave takes together, and answered when ``s_axi_bvalid`` rises. Every
+access other than a ``CMD_OP`` write of a code from 1 to 4 with ``wstrb[0]`` set is answered
+on the ``axi_clk`` edge that accepts it.
+
+An access whose address bits 1:0 are not zero gets SLVERR and changes nothing. Other
+unmapped addresses read as zero and ignore writes, with OKAY. Writes take effect byte by
+byte under ``s_axi_wstrb``. Bits outside the fields of RW registers read as zero and ignore
+writes. Writes to RO registers are ignored, with OKAY.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -295,8 +302,8 @@ read as zero and ignore writes, with OKAY. Writes take effect byte by byte under
    * - 0x24
      - ``CMD_STATUS``
      - RO
-     - 0 the connection was set up when the last command ran, 1 the last command was cut by
-       a core reset, 2 the core is in reset now
+     - 0 the connection (``CMD_CONN``) was set up before the last command ran, 1 the last
+       command was cut by a core reset, 2 the core is in reset now
    * - 0x28
      - ``RESULT_LO``
      - RO
@@ -321,21 +328,25 @@ read as zero and ignore writes, with OKAY. Writes take effect byte by byte under
      - Tears the connection down. Without effect on one that is not set up.
    * - 3
      - ``read_state``
-     - Word 0 gives bits 31:0 ``rcv_nxt``, 55:32 window, 58:56 range count. Word ``1 + i``
-       gives range ``i`` in recency order (31:0 left, 63:32 right). A word beyond the count,
-       a select beyond ``RANGE_SLOTS``, or a connection that is not set up reads as zero.
+     - Word 0 gives bits 31:0 ``rcv_nxt``, 55:32 window, 58:56 range count, and other bits
+       read as zero. Word ``1 + i`` gives range ``i`` in recency order (31:0 left, 63:32
+       right). A word beyond the count, a select beyond ``RANGE_SLOTS``, or a connection
+       that is not set up reads as zero.
    * - 4
      - ``read_counter``
-     - Counter ``CMD_SELECT`` of engine ``CMD_CONN[2:0]``: 0 segments, 1 range-full drops
-       (status 3), 2 window drops (status 4), 3 not-set-up drops (status 5 and 6),
-       4 duplicates (status 2). Counters are 32 bits wide, wrap, and are cleared by the
-       core reset. Selects 5 to 7 read as zero.
+     - Counter ``CMD_SELECT`` of engine ``CMD_CONN[2:0]``: 0 segments (every status, 5 and 6
+       included), 1 range-full drops (status 3), 2 window drops (status 4), 3 not-set-up
+       drops (status 5 and 6), 4 duplicates (status 2). Counters are 32 bits wide, in
+       ``RESULT_LO``, and other bits read as zero. They wrap and are cleared by the core
+       reset. Selects 5 to 7 read as zero.
 
 The write to ``CMD_OP`` is answered when the command has run, within 64 ``clk`` cycles.
 The response is OKAY, or SLVERR for a code of 0 or 5 to 7 (no command runs), for a command
-written while the core is in reset, and for a command that was outstanding when the core
-reset asserted. ``RESULT_LO``, ``RESULT_HI`` and ``CMD_STATUS`` bit 0 are updated when an
-OKAY response is given, and ``RESULT`` is zero after ``setup`` and ``teardown``.
+written while the core counts as in reset (Resets), and for a command that was outstanding
+when the core reset asserted. A ``CMD_OP`` write with ``wstrb[0]`` clear gets OKAY and
+starts nothing. ``RESULT_LO``, ``RESULT_HI`` and ``CMD_STATUS`` bit 0 are updated, and bit 1
+is cleared, when a command that ran is answered OKAY. The result is zero after ``setup`` and
+``teardown``.
 
 Where requests meet
 -------------------
@@ -363,7 +374,8 @@ Where requests meet
        response. For a segment between the two, the order is free.
    * - Both output ports
      - Independent. Holding one not ready stalls the other only when the result buffers
-       fill, after at most two results for each engine.
+       fill, after at most two results for each engine, and one more for the engine whose
+       descriptor waits in the held port's output register.
    * - Several engines with results at once
      - Each output port serves the engines round-robin. Order between engines is free.
 
@@ -384,26 +396,27 @@ Resets
        set up afterwards), the counters, the credit and result buffers
      - The connection state in the SRAMs (unreachable until the next ``setup``), the AXI
        registers
-     - An outstanding command ends with SLVERR and ``CMD_STATUS`` bit 1. Commands written
-       during the reset get SLVERR. Other registers stay accessible.
+     - An outstanding command ends with SLVERR and sets ``CMD_STATUS`` bit 1. Commands
+       written while the core counts as in reset (below) get SLVERR. Other registers stay
+       accessible.
    * - ``axi_aresetn`` alone
      - 4 ``axi_clk`` cycles (8 ``clk`` cycles)
      - The AXI registers and any access in progress, whose response is not given
      - Connections, segments in flight, counters
      - A command already passed to an engine runs to completion and its result is
        dropped. After the reset the slave accepts no access until no command is
-       outstanding, at most 64 ``clk`` cycles.
+       outstanding, at most 64 ``clk`` cycles after ``axi_aresetn`` rises.
 
 Both resets pass two synchronizer flops, so they act on the third edge of their clock
-after the pin falls. From then until 6 ``clk`` cycles after ``rst_n`` rises,
-``seg_in_ready``, ``dlv_out_valid`` and ``ack_out_valid`` are low, and a segment accepted in
-the cycles before the reset acted is lost like any other in flight. From the third
-``axi_clk`` edge after ``axi_aresetn`` falls, ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A descriptor offered when
-``seg_in_ready`` first rises is accepted and handled, and so is an AXI access offered when
-the slave first accepts again. The two resets may overlap in any way.
+after the pin falls. From then on ``seg_in_ready``, ``dlv_out_valid`` and ``ack_out_valid``
+are low, and ``seg_in_ready`` rises again on the sixth ``clk`` edge after ``rst_n`` rises.
+A segment accepted in the cycles before the reset acted is lost like any other in flight.
+From the third ``axi_clk`` edge after ``axi_aresetn`` falls, ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A
+descriptor offered when ``seg_in_ready`` first rises is accepted and handled, and so is an
+AXI access offered when the slave first accepts again. The two resets may overlap in any
+way.
 
-``CMD_STATUS`` bit 1 is set when an outstanding command is cut by a core reset and cleared
-by the next OKAY response. The core counts as in reset, for SLVERR and for ``CMD_STATUS``
-bit 2, until ``seg_in_ready`` can rise. A ``CMD_OP`` write with ``wstrb[0]`` clear gets
-OKAY and starts nothing.
+The core counts as in reset for ``CMD_STATUS`` bit 2 until ``seg_in_ready`` can rise, and
+for SLVERR until the last ``axi_clk`` edge before that. A ``CMD_OP`` write accepted on that
+edge runs.

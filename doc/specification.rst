@@ -53,7 +53,7 @@ pin, and the top registers the far end, so each crossing is one flop-to-flop pat
    * - ``cfg_rsp_valid``, ``cfg_rsp_found``, ``cfg_rsp_data[63:0]``
      - out
      - One-cycle pulse with the command's result, at most 32 cycles after the request.
-       ``cfg_rsp_found`` tells that the connection was set up when the command ran.
+       ``cfg_rsp_found`` tells that the connection was set up before the command ran.
    * - ``res_valid``, ``res_first``, ``res_data[207:0]``
      - out
      - A result in two beats on consecutive cycles, bits 207:0 first (``res_first`` high),
@@ -317,7 +317,7 @@ waits.
 
 Each engine returns its results in order, and each output port takes an engine's entries
 oldest first, so the descriptors of one connection leave in order. An entry is freed when
-both of its descriptors have left.
+both of its descriptors have been loaded into the output registers.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
