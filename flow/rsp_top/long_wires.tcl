@@ -33,7 +33,6 @@ proc rsp_buffer_long_wires {span_um slew_ps buffer_cell} {
     if {!$found} {
       continue
     }
-    set far {}
     set farthest 0
     set loads {}
     foreach pin [sta::net_load_pins $sta_net] {
@@ -48,32 +47,53 @@ proc rsp_buffer_long_wires {span_um slew_ps buffer_cell} {
       }
     }
     if {$farthest > 0} {
-      lappend candidates [list $sta_net $driver_x $driver_y $farthest $loads]
+      lappend candidates [list $net $driver_x $driver_y $farthest $loads]
     }
   }
 
-  # One buffer per net, driving every sink beyond half the farthest one's distance
+  # One buffer per net, driving every sink beyond half the farthest one's distance. It is
+  # made in the database, as the tree stage makes its pad buffers, since insert_buffer
+  # legalized the whole block after every buffer (20 s each on the engine); the session's
+  # own legal placement of changed cells follows.
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 943 "No cell $buffer_cell."
+  }
   set count 0
   foreach candidate $candidates {
-    lassign $candidate sta_net driver_x driver_y farthest loads
-    set pins {}
+    lassign $candidate net driver_x driver_y farthest loads
+    set far {}
     set sum_x 0.0
     set sum_y 0.0
     foreach load $loads {
       lassign $load pin x y distance
       if {$distance >= $farthest / 2} {
-        lappend pins $pin
+        lappend far $pin
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
       }
     }
-    set middle_x [expr {($driver_x + $sum_x / [llength $pins]) / 2.0 / $dbu}]
-    set middle_y [expr {($driver_y + $sum_y / [llength $pins]) / 2.0 / $dbu}]
+    set middle_x [expr {round(($driver_x + $sum_x / [llength $far]) / 2.0)}]
+    set middle_y [expr {round(($driver_y + $sum_y / [llength $far]) / 2.0)}]
     utl::info FLW 941 [format "Long wire %s: %d of %d sinks up to %.1f um away, buffered at (%.1f, %.1f)." \
-      [get_full_name $sta_net] [llength $pins] [llength $loads] $farthest $middle_x $middle_y]
+      [$net getName] [llength $far] [llength $loads] $farthest \
+      [expr {double($middle_x) / $dbu}] [expr {double($middle_y) / $dbu}]]
     incr count
-    insert_buffer -buffer_cell $buffer_cell -net $sta_net -load_pins $pins \
-      -location [list $middle_x $middle_y] -buffer_name long_wire_$count -net_name long_wire_net_$count
+    set index $count
+    while {[$block findInst long_wire_$index] ne "NULL" || [$block findNet long_wire_net_$index] ne "NULL"} {
+      incr index 1000
+    }
+    set buffer [odb::dbInst_create $block $master long_wire_$index]
+    $buffer setLocation [expr {$middle_x - [$master getWidth] / 2}] [expr {$middle_y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block long_wire_net_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    foreach pin $far {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
   }
   utl::info FLW 942 "$count long wires buffered."
   return $count
