@@ -9,7 +9,7 @@ rsp_engine,excepted_endpoints,0
 rsp_engine,exceptions,2
 rsp_engine,hold_slack_ns,0.003403
 rsp_engine,period_ns,1.25
-rsp_engine,power_mw,33.0504
+rsp_engine,power_mw,32.9422
 rsp_engine,setup_slack_ns,0.033469
 rsp_engine,synth_cells,21614
 rsp_engine,timed_endpoints,18106

@@ -17,14 +17,15 @@ keep = ["ports", "logic", "placement", "pins", "outline", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "a slower threshold of the same cell has the same outline, pins and metal, so placement and every wire stay as signed off"
 
-# The ECO's own targets, against release 1.3's sign-off (leakage 0.8641 mW, power 33.0504 mW at TT)
+# The ECO's own targets, 60% of release 1.3's leakage and no more than its power, at SS as
+# sign-off judges them (leakage 1.4111 mW, power 32.9422 mW)
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.5185
+max = 0.8467
 
 [[goal]]
 figure = "power_mw"
-max = 33.05
+max = 32.94
 
 [[goal]]
 figure = "cells_added"
