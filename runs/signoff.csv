@@ -24,7 +24,7 @@ rsp_engine-leakage,excepted_endpoints,0
 rsp_engine-leakage,exceptions,2
 rsp_engine-leakage,hold_slack_ns,0.008534
 rsp_engine-leakage,period_ns,1.25
-rsp_engine-leakage,power_mw,32.8515
+rsp_engine-leakage,power_mw,32.3776
 rsp_engine-leakage,setup_slack_ns,0.010041
 rsp_engine-leakage,synth_cells,21614
 rsp_engine-leakage,timed_endpoints,18106
