@@ -184,26 +184,33 @@ The block has one supply pair, ``VDD`` and ``VSS``, as straps on M9 across the w
 and the chip feeds them from its bumps. Inside, M8 pairs cross the middle of every engine
 and reach its M5 straps through via stacks (specification, Power grid).
 
-The static IR limit of 3% per rail is shared as 2.0% for the top, from its M9 pins to the
-engines' pins, and 1.0% inside each engine. Sign-off feeds the block over the whole length
-of its M9 straps, so the chip's own drop from its bumps to those straps comes on top of
-these figures.
+The static IR limit of 3% per rail applies at SS (0.63 V) and is shared as 2.0% for the top,
+from its M9 pins to the engines' pins, and 1.0% inside each engine. Sign-off feeds the block
+over the whole length of its M9 straps, so the chip's own drop from its bumps to those straps
+comes on top of these figures. The SRAMs' fixed 2.5 mW draws more current at 0.63 V, so the
+drop's share is larger at SS than at TT.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share
-     - Measured
+     - Measured at SS
+     - At TT
      - Run
    * - top
      - 2.0%
+     - not yet measured
      - 1.53% on VDD, 1.68% on VSS
-     - rsp_top 17 (release 1.1)
+     - rsp_top 17 at TT (release 1.1)
    * - engine
      - 1.0%
+     - 0.27% on VDD, 0.18% on VSS
      - 0.25% on VDD, 0.17% on VSS
-     - rsp_engine 10, rebuilt for releases 1.0 and 1.1
+     - rsp_top 22 (release 1.3's engine, rebuilt)
+
+The leakage ECO changes the engine's figures by less than 0.01 point at SS, and the top's by
+0.01 point at TT (run rsp_top 20).
 
 Views
 -----

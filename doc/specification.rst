@@ -866,8 +866,10 @@ Power grid
 ----------
 
 M8 and M9 carry power over the whole top and reach the engines' M5 straps through via
-stacks. The static IR limit of 3% per rail is shared as 2.0% for the top (from the bumps to
-the engine pins) and 1.0% inside the engine, with 2.5 mW for each SRAM macro.
+stacks. The static IR limit of 3% per rail holds at SS and is shared as 2.0% for the top (from
+the bumps to the engine pins) and 1.0% inside the engine, with 2.5 mW for each SRAM macro.
+Sign-off judges the drop at SS. On release 1.3 it reads 0.27% in the engine at SS (run rsp_top
+22), against 0.25% at TT. The top read 1.68% at TT, and its SS figure is not yet measured.
 
 On the top, M9 straps of 1.6 um stand every 21.6 um and carry the block's supply pins. M8
 pairs (two 0.8 um straps, 0.8 um apart) run across at a pitch of one sixth of the distance

@@ -357,6 +357,18 @@ is the global router's, and area is the standard-cell area without macros.
      - 0 (frozen: no net rerouted); sign-off drc and routing pass
      - 6,146.6 (sign-off)
      - :doc:`rsp_top_20_leakage`, :doc:`rsp_top_20_acceptance`
+   * - rsp_top 22 (releases 1.3 and 1.5 built again)
+     - both
+     - engine 8b748c8, top and leakage ECOs 805a6b7, sign-off at SS from 3f55402 to 1982004
+     - engine and its leakage ECO built and signed off at SS (IR drop 0.27%); top build
+       in detailed routing, not yet signed off
+     - engine +33.5 (sign-off)
+     - 0
+     - engine +3.4 (sign-off)
+     - -
+     - 0 (engine sign-off drc)
+     - 3,622.9 (engine)
+     - :doc:`rsp_top_22_ir_at_ss`
    * - rsp_top 21 (development builds toward release 1.6)
      - top
      - tree stage d3a9fed, later stages 445bbcd, on clones over release 1.3's build

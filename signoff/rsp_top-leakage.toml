@@ -25,10 +25,11 @@ keep = ["ports", "logic", "placement", "pins", "outline", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "a slower threshold of the same cell has the same outline, pins and metal, so placement and every wire stay as signed off"
 
-# The ECO's own targets, against release 1.3's sign-off (leakage 0.1437 mW, power 270.3199 mW at TT)
+# The ECO's own targets: 60% of release 1.3's leakage at SS (1.0772 mW, run rsp_top 20), and no
+# more than its power, still the TT figure (270.3199 mW) until the top's SS power is measured
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.0862
+max = 0.6463
 
 [[goal]]
 figure = "power_mw"

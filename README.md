@@ -42,9 +42,10 @@ extraction as on the flow's; that build's closing ECO stopped on one data net ov
 Releases 1.4 and 1.5 are the leakage ECO on release 1.3's routed databases; the hand-off stays
 release 1.3's (`make handoff`), and `make handoff RSP_HANDOFF_DATABASE=leakage` delivers the
 ECO's. The ECO swapped 10,633 engine cells and 16,946 top cells to slower thresholds in place,
-and brought leakage at TT from 0.8641 to 0.8106 mW in the engine and from 0.1437 to 0.0837 mW
-in the top's own cells. The engine's 60% goal is out of reach: its six SRAMs alone leak 89.5% of
-its release figure (signoff/pending).
+and brought leakage at SS from 1.4111 to 1.0500 mW in the engine and from 1.0772 to 0.6257 mW
+in the top's own cells, by runs rsp_top 20 and 22 (at TT from 0.8641 to 0.8106 mW and from
+0.1437 to 0.0837 mW). The engine's 60% goal is out of reach: at SS its six SRAMs and the clock
+tree's SLVT buffers, which the ECO keeps, leak 68% of its release figure (signoff/pending).
 
 ## Targets and results
 
@@ -55,7 +56,9 @@ runs/signoff.csv is recorded from that build (`signoff run --record`, which adde
 `aspect_ratio`; every other row equals release 1.2's), and its `-leakage` rows from release
 1.5's. The skew row's figures are from `make signoff` on release 1.3's build at commit f2f63c6
 and later (run rsp_top 20's clone), with the flat sessions that keep every boundary endpoint.
-"Engine" figures are of the partition alone.
+Power and static IR drop are judged at SS since commit 1098571, and their figures come from run
+rsp_top 22, which built releases 1.3 and 1.5 again from an empty build folder and signed them
+off at SS (runs/rsp_top_22_ir_at_ss.rst). "Engine" figures are of the partition alone.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
@@ -66,7 +69,7 @@ and later (run rsp_top 20's clone), with the flat sessions that keep every bound
 | tap arrivals within 15 ps | 13.2 ps (SS), 13.4 ps (FF) | scripts/signoff/tap_spread.py |
 | hold buffers under 10% of cell area | engine 7.27%, top 3.60% | scripts/signoff/hold_buffers.py |
 | SLVT at most 35% of cells | engine 20.1%, top 9.2% | scripts/signoff/slvt_share.py |
-| static IR drop at most 3% (engine share 1.0%) | top 1.68%, engine 0.25% | sign-off ir |
+| static IR drop at most 3% at SS (top share 2.0%, engine 1.0%) | engine 0.27% at SS (0.25% at TT), the same after the leakage ECO; top 1.68% at TT (run rsp_top 17), not yet measured at SS because run rsp_top 22's top build had not ended | sign-off ir at SS, run rsp_top 22 |
 | no scan chain over 800 flops | engine 8 chains of 520; top 80 chains of 189 to 611, 16 of them the top's own; the shift simulation passes through all of them | scripts/signoff/scan_chains.py; `make scan-shift` |
 | outline: engine at most 13,400 um2, top at most 150,000 um2 and 1.8 to 2.2:1, channels at most 12 um | engine 13,354 um2; top 146,426 um2, 2.08:1, channels 10.008 and 11.976 um | sign-off size and goals (die area); scripts/check_floorplan.py (ratio and channels) |
 | 800 M segments/s | 800 (all eight engines); trains of eight 800; random indices 652 | top testbench, workload and trains runs |
@@ -103,6 +106,7 @@ credit against the path; release 1.0 read 126 ps (SS) and 118 ps (FF) that way a
 | flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run by `make signoff` on release 1.3: all pass but skew (135.4 ps at SS, pending), `SIGNOFF SUMMARY OPEN` since commit f2f63c6 |
 | hand-off views (`make handoff`) and acceptance records (`make acceptance`) | made from release 1.3 (15 views, every check passed; runs/rsp_top_18_acceptance.rst, whose figures equal release 1.1's, with the engine against its budget SDC; the port-budget check passes against the budgets written from release 1.1) |
 | boundary skew fix (release 1.6, not built) | diagnosis on release 1.3 and development builds of the top from its tree stage (run rsp_top 21, runs/rsp_top_21_boundary_skew.rst); the top's tree scripts pad and trim its boundary registers into their windows (commits eba5f0c to 445bbcd); development build: boundary skew 98.5 ps (SS) and 86.7 ps (FF), closing ECO stopped on a slew miss that sign-off fails too |
+| power and static IR drop at SS | sign-off judges both at SS at both levels and in the leakage configurations (commit 1098571), `make power-tt` gives TT figures beside them; engine and leakage ECO read at SS on their rebuilt databases (run rsp_top 22); the top is open: not yet measured at SS, since its build in run rsp_top 22 had not ended |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
 
 ## Documents
