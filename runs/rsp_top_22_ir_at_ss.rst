@@ -108,13 +108,14 @@ Not run
 -------
 
 The top's build (``make rsp_top-build`` at 805a6b7, started at 00:00) reached detailed routing
-at 01:21, and 44 minutes later the router was in its first optimization pass (9,534
-violations after the initial pass). This machine runs the flow about half as fast as the one
-that built the releases (the engine's closing ECO took 94 minutes against 43), and the session
-ended before the top's build, so nothing of the top was judged at SS: its IR drop, its power and its leakage ECO (``make rsp_top-leakage``) are open,
-and the top's rows of runs/signoff.csv still hold release 1.3's TT power (270.32 mW). The
-top's leakage configuration takes 60% of release 1.3's SS leakage as its leakage goal
+at 01:21, and 44 minutes later the router was in its first optimization pass (9,534 violations
+after the initial pass). This machine runs the flow about half as fast as the one that built
+the releases (the engine's build took 197 minutes against 103 for release 1.2's, its closing
+ECO 92 against 43 with its report), and the session ended before the top's build, so nothing of
+the top was judged at SS: its IR drop, its power and its leakage ECO (``make rsp_top-leakage``)
+are open, and the top's rows of runs/signoff.csv still hold release 1.3's TT power (270.32 mW).
+The top's leakage configuration takes 60% of release 1.3's SS leakage as its leakage goal
 (0.6463 mW, from run rsp_top 20's 1.0772 mW), and its power goal is still release 1.3's TT
-power (270.31 mW) until the top's SS power is measured. Its share at TT leaves 0.32 points,
-and the engine's drop in millivolts fell 5% from TT to SS, which would put the top near 1.8%
-at SS if it scales like the engine's; that is reasoning, not a measurement.
+power (270.31 mW) until the top's SS power is measured. Its share at TT leaves 0.32 points, and
+the engine's drop in millivolts fell 5% from TT to SS, which would put the top near 1.8% at SS
+if it scales like the engine's; that is reasoning, not a measurement.
