@@ -323,12 +323,15 @@ rsp_top-congestion: rsp_top-routing-view
 	$(RSP_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rsp_top/congestion.tcl \
 	  RUN_LOG_NAME_STEM=congestion IMAGE_DIR=$(RSP_TOP_WORK)/images
 
-# Layout picture of the top after its clock tree, and of the routed top (of the ECO variant
-# once it exists)
-.PHONY: rsp_top-images rsp_top-images-final
+# Layout picture of the top after its clock tree, of the routed top (of the ECO variant
+# once it exists), and of the floorplan's power grid over an engine
+.PHONY: rsp_top-images rsp_top-images-final rsp_top-images-grid
 rsp_top-images: rsp_top-routing-view
 	$(RSP_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rsp_top/images.tcl \
 	  RUN_LOG_NAME_STEM=images IMAGE_DIR=$(RSP_TOP_WORK)/images
+rsp_top-images-grid: rsp_top-routing-view
+	$(RSP_TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rsp_top/images.tcl \
+	  RUN_LOG_NAME_STEM=images_grid IMAGE_DIR=$(RSP_TOP_WORK)/images IMAGE_STAGE=grid
 RSP_TOP_FINAL_VARIANT = $(if $(wildcard $(RSP_TOP_ECO_RESULTS)/6_final.odb),$(RSP_TOP_ECO_VARIANT),$(RSP_TOP_VARIANT))
 rsp_top-images-final: rsp_top-routing-view
 	$(RSP_TOP_ORFS_ANY) FLOW_VARIANT=$(RSP_TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/rsp_top/images.tcl \
