@@ -47,7 +47,7 @@ rsp_top,exceptions,6
 rsp_top,hold_slack_ns,0.003953
 rsp_top,max_delays_ns,1.25
 rsp_top,period_ns,1.25
-rsp_top,power_mw,270.32
+rsp_top,power_mw,269.458
 rsp_top,setup_slack_ns,0.059151
 rsp_top,synth_cells,25681
 rsp_top,timed_endpoints,41174

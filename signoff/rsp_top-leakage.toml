@@ -26,14 +26,14 @@ layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6"
 reason = "a slower threshold of the same cell has the same outline, pins and metal, so placement and every wire stay as signed off"
 
 # The ECO's own targets: 60% of release 1.3's leakage at SS (1.0772 mW, run rsp_top 20), and no
-# more than its power, still the TT figure (270.3199 mW) until the top's SS power is measured
+# more than its power at SS (269.458 mW, run rsp_top 23)
 [[goal]]
 figure = "leakage_power_mw"
 max = 0.6463
 
 [[goal]]
 figure = "power_mw"
-max = 270.31
+max = 269.45
 
 [[goal]]
 figure = "cells_added"

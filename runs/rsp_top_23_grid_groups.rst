@@ -1,0 +1,102 @@
+Run rsp_top 23: the top's static IR drop at SS, and M8 straps in groups of four
+================================================================================
+
+Release 1.3's top misses its share of the static IR drop at SS, the corner at which
+sign-off judges it since commit 1098571. This run finds the cause in sign-off's own drop
+analysis, tries grids on release 1.3's routed top, and builds the top again with the grid
+that commit 0dcf411 puts in ``flow/rsp_top/pdn.tcl``.
+
+Release 1.3 at SS
+-----------------
+
+Release 1.3's top was built again in run rsp_top 22's clone (commit 805a6b7, 8 threads; its
+final stage and ECO stage ended at 02:58 in this run) and read by sign-off from a checkout of
+main (commit 0e54040, whose configurations judge power and IR drop at SS)::
+
+   signoff run signoff/rsp_top.toml --record --only power,ir --out build/signoff/record_rsp_top
+
+   PASS  power        3 of 3 items passed, 224 s
+   FAIL  ir           1 of 2 items passed, 560 s
+           fail drop/VSS: 2.073 % (at most 2), 13.1 mV at u_engine_2 (328.44, 69.78)
+   figures: power_mw=269.46
+
+VDD read 1.8841% (11.9 mV at ``u_engine_1``). At TT the same top had read 1.53% on VDD and
+1.68% on VSS (run rsp_top 17): the engines' current is about 11% higher at 0.63 V, and the
+drop in millivolts rose by the same share.
+
+Where the drop is
+-----------------
+
+Sign-off's drop script (its ``ir`` folder: the script, the voltage file and the current file
+that OpenROAD's ``analyze_power_grid`` wrote) was read, and ``write_pg_spice`` was run once
+on the same script in a session of our own to see the network it builds. The engine is one
+current sink: its terminal node is tied with 1 mOhm to the middle of each of its 44 M5 supply
+pins of the net, and draws the engine's whole current there (32.94 mW, 52 mA at 0.63 V). So
+all the pins' middles stand at one voltage, and the drop is that of the paths from them to
+the M9 pins:
+
+- each pin's middle reaches the M8 strap of its net through 0.76 um of the pin itself
+  (0.12 um of M5, about 2.9 Ohm) and one via stack of at most eight cuts a layer, about
+  1.5 mA each next to the M9 straps;
+- along the 0.8 um M8 strap to the nearest M9 strap of its net, up to 10.8 um away, where the
+  M8 segments carry up to 3.9 mA.
+
+Both parts are of the same size: the pins near an M9 strap carry most of the current, and
+the M8 strap's resistance keeps the far ones from helping.
+
+Grids tried
+-----------
+
+Each grid was made again on release 1.3's routed top (its signal wires taken up, the grid
+taken up with ``pdngen -ripup`` and made from a changed copy of ``pdn.tcl``), and sign-off's
+drop script of the run above was then run on it unchanged but for that step, with the same
+instance powers and M9 sources. The copies and the session script are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+     - Outcome
+   * - A: release 1.3's, made again (one M8 pair every 21.256 um)
+     - 1.88%
+     - 2.07%
+     - equals sign-off's reading, so the session reads as sign-off does
+   * - B: a second pair, 2.4 um from the middle, from the engines' macro grid
+     - 4.02%
+     - 3.80%
+     - the macro grid's M8 straps replace the core grid's over each engine, so the middle
+       pair and the pairs 21 and 42 um away are gone
+   * - C: a second ``add_pdn_stripe`` on M8 in the core grid
+     - -
+     - -
+     - pdngen keeps one stripe definition per layer of a grid, with no message: no strap was
+       added; a second core grid of its own added none either
+   * - D: the engines' M8 from their macro grid only, VSS, VDD, VSS, VDD about the middle
+     - 1.57%
+     - 1.52%
+     - meets the share, but the engines lose the pairs 21 and 42 um from their middles;
+       not taken, since the engines' pins would then be fed near their middles only, which
+       sign-off's single sink does not see
+   * - D6: as D, six straps
+     - 1.27%
+     - 1.35%
+     - as D
+   * - F: the core grid's M8 in groups of four, ``-nets {VDD VSS VDD VSS}``, every 21.256 um
+     - 1.32% (8.3 mV)
+     - 1.38% (8.7 mV)
+     - taken: commit 0dcf411
+   * - F6: as F, six straps a group
+     - 1.16%
+     - 1.23%
+     - 0.15 points more than F for another 50% of the stacks' M6 closure; not needed
+
+Grid F keeps release 1.3's M8 pitch and strap sizes, puts a second pair, reversed, beside
+each first one (centres 2.4 and 0.8 um south and 0.8 and 2.4 um north of each engine's
+middle), and so gives every engine pin a second via stack 2.4 um from its middle and each net
+a second M8 strap to every M9 strap. The straps stand 0.8 um apart, as within release 1.3's
+pairs. Over the engines the stacks close about twice the M6 tracks that they did: about 270
+of the 1,805 M6 tracks of an engine's height, counted from the pitch (release 1.3's global
+route used 21.6% of M6 and 2.3% of M7). The top's cells in the strips read 2.7 mV of drop
+at worst with grid F, against 3.6 mV with A.
