@@ -195,7 +195,7 @@ estimates until the runs named give measured ones.
      - Engine budget SDC and its check against flat slack (open)
    * - The M8 pair pitch in the specification (20.464 um) is the old outline's.
      - low
-     - The grid script computes it from the placed engines (21.264 um on the new outline);
+     - The grid script computes it from the placed engines (21.256 um on the new outline);
        the text now says so.
      - Run rsp_top 10, ``FLW-0931`` in the grid log; sign-off ``ir``
    * - The engines' origins land off the routing grid, so a mirrored row's pins can be off
@@ -212,7 +212,8 @@ estimates until the runs named give measured ones.
    * - The busiest M6 crossing is over column 0 (the segment, configuration and response
        buses of the three engines east of it, 762 to 1,016 nets), not over column 3.
      - low
-     - Text corrected. About 1,670 M6 tracks remain per engine row.
+     - Text corrected. About 1,535 M6 tracks remain per engine row (1,670 before the
+       grid's M8 straps went in groups of four).
      - Run rsp_top 10, global route congestion
    * - The top's two strip legs differ by 10 um, since the strips are 20 and 40 um wide.
      - low

@@ -181,8 +181,9 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, as straps on M9 across the whole block,
-and the chip feeds them from its bumps. Inside, M8 pairs cross the middle of every engine
-and reach its M5 straps through via stacks (specification, Power grid).
+and the chip feeds them from its bumps. Inside, M8 straps cross the middle of every engine
+and reach its M5 straps through via stacks (specification, Power grid): one pair in release
+1.3, groups of four in the top's flow since commit 0dcf411.
 
 The static IR limit of 3% per rail applies at SS (0.63 V) and is shared as 2.0% for the top,
 from its M9 pins to the engines' pins, and 1.0% inside each engine. Sign-off feeds the block
@@ -198,11 +199,17 @@ drop's share is larger at SS than at TT.
      - Measured at SS
      - At TT
      - Run
-   * - top
+   * - top, release 1.3
      - 2.0%
-     - not yet measured
+     - 1.88% on VDD, 2.07% on VSS: **missed**
      - 1.53% on VDD, 1.68% on VSS
-     - rsp_top 17 at TT (release 1.1)
+     - rsp_top 23 at SS (release 1.3, rebuilt), rsp_top 17 at TT (release 1.1)
+   * - top, M8 straps in groups of four
+     - 2.0%
+     - 1.32% on VDD, 1.38% on VSS, release 1.3's routed top with the grid made again (a
+       session of our own, not sign-off)
+     - not measured
+     - rsp_top 23
    * - engine
      - 1.0%
      - 0.27% on VDD, 0.18% on VSS
@@ -327,9 +334,11 @@ two registers may differ by a few ps only (runs/rsp_top_21_boundary_skew.rst). T
 top's tree scripts and comes with release 1.6; the engine does not change, so its views stay as
 delivered.
 
-Every check of the sign-off command passes on the top's run in ``make signoff``, among them
-setup (+59.2 ps), hold in both modes (+4.0 ps at FF), slew and capacitance, drc, lvs,
-routing and IR drop (1.68%). Flat setup (+33.5 ps), flat hold (+0.8 ps at FF in shift mode,
+Release 1.3's top misses its share of the static IR drop at SS: 2.07% on VSS against 2.0%
+(1.68% at TT), so sign-off's ``ir`` check fails it since the check reads SS (above, Power).
+Every other check of the sign-off command passes on the top's run in ``make signoff``, among
+them setup (+59.2 ps), hold in both modes (+4.0 ps at FF), slew and capacitance, drc, lvs and
+routing. Flat setup (+33.5 ps), flat hold (+0.8 ps at FF in shift mode,
 +1.6 ps in func mode), insertion (571 ps at SS), skew among registers (70 ps), tap spread
 (13.4 ps at FF), register clock slew at TT and hold buffers (top 3.60%, engine 7.27%) pass
 too; boundary skew does not (above).

@@ -674,7 +674,8 @@ The top routes signals up to M7, and only M6 and M7 over the engines. The result
 columns 0 to 2 cross the engines east of them on M6, three links of 211 bits, about 630,
 over column 3. The busiest M6 crossing is over column 0, where the segment, configuration
 and response buses of the three engines east of it pass (762 to 1,016 nets), against about
-1,670 M6 tracks per row once the via stacks under the M8 pairs are taken out. Full-width
+1,535 M6 tracks per row once the via stacks under the M8 straps are taken out (1,670 with
+release 1.3's pairs; counted from the pitch). Full-width
 results would add about 630 to the crossing over column 3.
 
 The global router halves M6 over any macro obstruction on M5, as room for wide vias that
@@ -869,14 +870,18 @@ M8 and M9 carry power over the whole top and reach the engines' M5 straps throug
 stacks. The static IR limit of 3% per rail holds at SS and is shared as 2.0% for the top (from
 the bumps to the engine pins) and 1.0% inside the engine, with 2.5 mW for each SRAM macro.
 Sign-off judges the drop at SS. On release 1.3 it reads 0.27% in the engine at SS (run rsp_top
-22), against 0.25% at TT. The top read 1.68% at TT, and its SS figure is not yet measured.
+22), against 0.25% at TT, and 2.07% on VSS in the top (1.88% on VDD), against 1.68% at TT: the
+top misses its share at SS (run rsp_top 23). The grid below mends it; with it, release 1.3's
+routed top read 1.38% on VSS and 1.32% on VDD in a session of our own that made the grid again
+(run rsp_top 23), and no top with it is signed off yet.
 
 On the top, M9 straps of 1.6 um stand every 21.6 um and carry the block's supply pins. M8
-pairs (two 0.8 um straps, 0.8 um apart) run across at a pitch of one sixth of the distance
-between the middles of the two engine rows (21.264 um, computed by the grid script from
-the placed engines), so that one pair crosses the middle
-of every engine, where the top's drop analysis draws each engine's current from its M5
-pins. The top's own M5 straps (0.12 um every 5.4 um) stop 0.27 um short of the engines and
+straps of 0.8 um, 0.8 um apart, run across in groups of four (VDD, VSS, VDD, VSS) at a pitch
+of one sixth of the distance between the middles of the two engine rows (21.256 um, computed
+by the grid script from the placed engines), so that one group crosses the middle of every
+engine, where the top's drop analysis draws each engine's current from its M5 pins: each
+engine pin meets a stack of its net 0.8 um and another 2.4 um from its middle. Release 1.3
+has one pair (VSS, VDD) where the group stands, and one stack a pin. The top's own M5 straps (0.12 um every 5.4 um) stop 0.27 um short of the engines and
 so reach every rail of the rows beside them. M6 and M7 carry no power straps, only the via
 stacks from M5 to M8.
 

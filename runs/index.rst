@@ -357,6 +357,18 @@ is the global router's, and area is the standard-cell area without macros.
      - 0 (frozen: no net rerouted); sign-off drc and routing pass
      - 6,146.6 (sign-off)
      - :doc:`rsp_top_20_leakage`, :doc:`rsp_top_20_acceptance`
+   * - rsp_top 23 (the top's grid at SS)
+     - top
+     - release 1.3's top 805a6b7 read from 0e54040; grid trials on it; new top at 0dcf411
+     - release 1.3's top read at SS (IR drop 2.07% on VSS, missed); grids tried on its routed
+       top; the top with M8 straps in groups of four building
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`rsp_top_23_grid_groups`
    * - rsp_top 22 (releases 1.3 and 1.5 built again)
      - both
      - engine 8b748c8, top and leakage ECOs 805a6b7, sign-off at SS from 3f55402 to 1982004
