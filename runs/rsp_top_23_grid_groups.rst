@@ -100,3 +100,10 @@ pairs. Over the engines the stacks close about twice the M6 tracks that they did
 of the 1,805 M6 tracks of an engine's height, counted from the pitch (release 1.3's global
 route used 21.6% of M6 and 2.3% of M7). The top's cells in the strips read 2.7 mV of drop
 at worst with grid F, against 3.6 mV with A.
+
+.. figure:: images/rsp_top_23_grid.png
+
+   The new top's floorplan grid across the middle of engine 0 (``make rsp_top-images-grid``,
+   40 x 16 um): a group of four M8 straps (VDD, VSS, VDD, VSS from the south), the M9
+   straps that carry the block's pins, and the via stacks from the M8 straps down to the
+   engine's M5 pins, one on every pin for each strap of its net.

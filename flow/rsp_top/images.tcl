@@ -28,6 +28,8 @@ if {![gui::enabled]} {
       gui::set_display_controls "Layers/$layer" visible true
     }
     gui::set_display_controls "Instances/*" visible false
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Shape Types/*" visible true
     set engine [[ord::get_db_block] findInst u_engine_0]
     set box [$engine getBBox]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
