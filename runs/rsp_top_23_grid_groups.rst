@@ -22,7 +22,25 @@ main (commit 0e54040, whose configurations judge power and IR drop at SS)::
 
 VDD read 1.8841% (11.9 mV at ``u_engine_1``). At TT the same top had read 1.53% on VDD and
 1.68% on VSS (run rsp_top 17): the engines' current is about 11% higher at 0.63 V, and the
-drop in millivolts rose by the same share.
+drop in millivolts rose by the same share. The whole sign-off of that top then failed on this
+check alone, and its record check found the rebuild equal to release 1.3::
+
+   signoff run signoff/rsp_top.toml --out build/signoff/rsp_top          # 55 min
+
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF FAIL rsp_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Release 1.5's top (the leakage ECO on it, ``make rsp_top-leakage`` in the same clone) reads
+the same way, 2.0375% on VSS (12.8 mV) and 1.8517% on VDD, with 264.30 mW of power and
+0.6257 mW of leakage at SS, within its goals of 269.45 and 0.6463 mW::
+
+   signoff run signoff/rsp_top-leakage.toml --record --only power,ir --out build/signoff/record_rsp_top-leakage
+
+   FAIL  ir           1 of 2 items passed, 563 s
+           fail drop/VSS: 2.0375 % (at most 2), 12.8 mV at u_engine_2 (328.44, 69.78)
+   figures: power_mw=264.3
+
+runs/signoff.csv holds both tops' SS power from these two runs.
 
 Where the drop is
 -----------------

@@ -70,7 +70,7 @@ rsp_top-leakage,exceptions,6
 rsp_top-leakage,hold_slack_ns,0.00908
 rsp_top-leakage,max_delays_ns,1.25
 rsp_top-leakage,period_ns,1.25
-rsp_top-leakage,power_mw,268.528
+rsp_top-leakage,power_mw,264.303
 rsp_top-leakage,setup_slack_ns,0.010063
 rsp_top-leakage,synth_cells,25681
 rsp_top-leakage,timed_endpoints,41174
