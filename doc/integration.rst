@@ -216,8 +216,9 @@ drop's share is larger at SS than at TT.
      - 0.25% on VDD, 0.17% on VSS
      - rsp_top 22 (release 1.3's engine, rebuilt)
 
-The leakage ECO changes the engine's figures by less than 0.01 point at SS, and the top's by
-0.01 point at TT (run rsp_top 20).
+The leakage ECO changes the engine's figures by less than 0.01 point at SS, and lowers the
+top's by 0.04 point at SS (2.04% on VSS, 1.85% on VDD on release 1.5, run rsp_top 23), still
+over the top's share.
 
 Views
 -----

@@ -75,7 +75,7 @@ engine off at SS (runs/rsp_top_22_ir_at_ss.rst), and from run rsp_top 23, which 
 | tap arrivals within 15 ps | 13.2 ps (SS), 13.4 ps (FF) | scripts/signoff/tap_spread.py |
 | hold buffers under 10% of cell area | engine 7.27%, top 3.60% | scripts/signoff/hold_buffers.py |
 | SLVT at most 35% of cells | engine 20.1%, top 9.2% | scripts/signoff/slvt_share.py |
-| static IR drop at most 3% at SS (top share 2.0%, engine 1.0%) | engine 0.27% at SS (0.25% at TT), the same after the leakage ECO; top 1.88% on VDD and 2.07% on VSS at SS: **missed** on VSS (1.53% and 1.68% at TT, run rsp_top 17); the top's grid is mended in the flow (commit 0dcf411, M8 straps in groups of four), which read 1.32% and 1.38% on release 1.3's routed top with the grid made again, in a session of our own; no top with that grid is signed off yet | sign-off ir at SS, runs rsp_top 22 (engine) and 23 (top) |
+| static IR drop at most 3% at SS (top share 2.0%, engine 1.0%) | engine 0.27% at SS (0.25% at TT), the same after the leakage ECO; top 1.88% on VDD and 2.07% on VSS at SS: **missed** on VSS (1.53% and 1.68% at TT, run rsp_top 17), 2.04% on VSS after the leakage ECO; the top's grid is mended in the flow (commit 0dcf411, M8 straps in groups of four), which read 1.32% and 1.38% on release 1.3's routed top with the grid made again, in a session of our own; no top with that grid is signed off yet | sign-off ir at SS, runs rsp_top 22 (engine) and 23 (top) |
 | no scan chain over 800 flops | engine 8 chains of 520; top 80 chains of 189 to 611, 16 of them the top's own; the shift simulation passes through all of them | scripts/signoff/scan_chains.py; `make scan-shift` |
 | outline: engine at most 13,400 um2, top at most 150,000 um2 and 1.8 to 2.2:1, channels at most 12 um | engine 13,354 um2; top 146,426 um2, 2.08:1, channels 10.008 and 11.976 um | sign-off size and goals (die area); scripts/check_floorplan.py (ratio and channels) |
 | 800 M segments/s | 800 (all eight engines); trains of eight 800; random indices 652 | top testbench, workload and trains runs |
