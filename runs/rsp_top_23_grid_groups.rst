@@ -40,7 +40,11 @@ the same way, 2.0375% on VSS (12.8 mV) and 1.8517% on VDD, with 264.30 mW of pow
            fail drop/VSS: 2.0375 % (at most 2), 12.8 mV at u_engine_2 (328.44, 69.78)
    figures: power_mw=264.3
 
-runs/signoff.csv holds both tops' SS power from these two runs.
+runs/signoff.csv holds both tops' SS power from these two runs. The leakage configuration's
+whole sign-off (46 min) failed on ``ir`` and was open on ``levels`` (the engine's leakage goal,
+signoff/pending). At TT (``make power-tt-rsp_top power-tt-rsp_top-leakage``) release 1.3's
+top reads 1.5261% on VDD and 1.6791% on VSS with 269.45 mW, and release 1.5's 1.5000% and
+1.6504% with 264.74 mW, as run rsp_top 17 read release 1.1's.
 
 Where the drop is
 -----------------
