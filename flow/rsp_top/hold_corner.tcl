@@ -90,8 +90,22 @@ global_route -start_incremental
 # more, with the stage's margin, after the long wires have their buffers (long_wires.tcl).
 if {$corner eq "slow" && $mode eq "func"} {
   source $flow_dir/long_wires.tcl
-  rsp_buffer_long_wires $::env(RSP_TOP_LONG_WIRE) $::env(RSP_TOP_LONG_WIRE_SLEW) $::env(RSP_TOP_LONG_WIRE_BUFFER)
+  set buffered [rsp_buffer_long_wires $::env(RSP_TOP_LONG_WIRE) $::env(RSP_TOP_LONG_WIRE_SLEW) \
+    $::env(RSP_TOP_LONG_WIRE_BUFFER)]
+  # The buffers and their nets are made in the database, which the global route's parasitics
+  # do not follow: on the first top built with this step (run rsp_top 23) the repair stopped
+  # with EST-0104 (inconsistent parasitics state) after 924 buffers, and routing the new nets
+  # first (global_route -end_incremental) stopped the same way. So the slew repair reads
+  # placement parasitics, and the global route's are made again for the hold repair.
+  if {$buffered > 0} {
+    estimate_parasitics -placement
+  }
   repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+  if {$buffered > 0} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  }
 }
 # The same margins as the stage's own repair (flow.mk, rsp_top-grt). Setup is only
 # protected in the slow session, the one that reads setup as sign-off does.
