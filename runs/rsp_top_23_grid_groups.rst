@@ -129,3 +129,42 @@ at worst with grid F, against 3.6 mV with A.
    40 x 16 um): a group of four M8 straps (VDD, VSS, VDD, VSS from the south), the M9
    straps that carry the block's pins, and the via stacks from the M8 straps down to the
    engine's M5 pins, one on every pin for each strap of its net.
+
+Build with grid F
+-----------------
+
+A clone of main at commit 0dcf411 (release 1.6's top flow, with the boundary-skew scripts and
+the long-wire guard, and grid F), with the engine's build copied from run rsp_top 22's clone
+(``make -n rsp_engine-build``: every stage up to date), ran ``make rsp_top-build`` at 8
+threads from 03:15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+     - Ended
+   * - synthesis, floorplan
+     - ``M8 groups every 21.256 um from 3.342 um`` (FLW-0931)
+     - 03:19
+   * - placement
+     - setup +32.6 ps at SS, hold -42.3 ps at FF before repair (release 1.3's: +21.4, -42.3)
+     - 03:37
+   * - clock tree
+     - taps spread 4.2 ps (SS), insertion 593.5 ps at SS; setup +23.7 ps, hold +10.0 ps at FF
+     - 03:51
+   * - global route
+     - no overflow; M6 21.64% used of 3,383,247 (release 1.3: 21.64% of 3,425,684), M7
+       2.52%; repair, boundary trim and the fast hold session passed
+     - 05:31
+
+The slow hold session then stopped: the long-wire guard (flow/rsp_top/long_wires.tcl, never
+run on a top before) buffered 924 nets and the slew repair after it stopped with
+``[ERROR EST-0104] inconsistent parasitics state``. Commit 96cd17e mends the session (its
+comment gives the order that a session on this database passed with 334 buffers), but the
+stage was not run again: its global route and repair take 80 minutes here, and the top's
+route, closing ECO and sign-off would not have ended in the session. To read the grid on a
+routed top, the stage's last two sessions and the flow's route and final targets were run by
+hand on its database, with the guard off (``RSP_TOP_LONG_WIRE=100000``, no net buffered; the
+slow session then read no slew miss after its repair). That database has no stage stamps,
+no closing ECO and no hand-off, and is not a build of any commit.
