@@ -206,8 +206,8 @@ drop's share is larger at SS than at TT.
      - rsp_top 23 at SS (release 1.3, rebuilt), rsp_top 17 at TT (release 1.1)
    * - top, M8 straps in groups of four
      - 2.0%
-     - 1.32% on VDD, 1.38% on VSS, release 1.3's routed top with the grid made again (a
-       session of our own, not sign-off)
+     - 1.32% on VDD, 1.38% on VSS (sign-off ``ir``), on a routed top that is no release: its
+       build stopped in global routing and was routed by hand, without the closing ECO
      - not measured
      - rsp_top 23
    * - engine

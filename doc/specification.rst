@@ -871,9 +871,10 @@ stacks. The static IR limit of 3% per rail holds at SS and is shared as 2.0% for
 the bumps to the engine pins) and 1.0% inside the engine, with 2.5 mW for each SRAM macro.
 Sign-off judges the drop at SS. On release 1.3 it reads 0.27% in the engine at SS (run rsp_top
 22), against 0.25% at TT, and 2.07% on VSS in the top (1.88% on VDD), against 1.68% at TT: the
-top misses its share at SS (run rsp_top 23). The grid below mends it; with it, release 1.3's
-routed top read 1.38% on VSS and 1.32% on VDD in a session of our own that made the grid again
-(run rsp_top 23), and no top with it is signed off yet.
+top misses its share at SS (run rsp_top 23). The grid below mends it: sign-off reads 1.38% on
+VSS and 1.32% on VDD at SS on a routed top with it (run rsp_top 23, a database routed by hand
+after its build stopped in global routing, without the closing ECO). No top with it is signed
+off yet.
 
 On the top, M9 straps of 1.6 um stand every 21.6 um and carry the block's supply pins. M8
 straps of 0.8 um, 0.8 um apart, run across in groups of four (VDD, VSS, VDD, VSS) at a pitch

@@ -361,12 +361,13 @@ is the global router's, and area is the standard-cell area without macros.
      - top
      - release 1.3's top 805a6b7 read from 0e54040; grid trials on it; new top at 0dcf411
      - release 1.3's top read at SS (IR drop 2.07% on VSS, missed); grids tried on its routed
-       top; the top with M8 straps in groups of four building
+       top; the top with M8 straps in groups of four stopped in global routing (long-wire
+       guard), routed by hand: IR drop 1.38% (VSS) at SS, no closing ECO
      - -
      - -
      - -
-     - -
-     - -
+     - 0 (global route of the new top)
+     - 0 in detailed routing of the new top; sign-off drc in the record
      - -
      - :doc:`rsp_top_23_grid_groups`
    * - rsp_top 22 (releases 1.3 and 1.5 built again)

@@ -168,3 +168,69 @@ routed top, the stage's last two sessions and the flow's route and final targets
 hand on its database, with the guard off (``RSP_TOP_LONG_WIRE=100000``, no net buffered; the
 slow session then read no slew miss after its repair). That database has no stage stamps,
 no closing ECO and no hand-off, and is not a build of any commit.
+
+The hand-run steps, from the clone's folder, each with the stage's own settings (the make
+commands that ``make rsp_top-build`` printed for the grt stage)::
+
+   make -f $FLOW_HOME/Makefile ... FLOW_VARIANT=base ... RSP_TOP_LONG_WIRE=100000 CORNERS=slow \
+     RSP_TOP_HOLD_CORNER=slow RSP_TOP_HOLD_MODE=func run RUN_SCRIPT=flow/rsp_top/hold_corner.tcl ...
+   make -f $FLOW_HOME/Makefile ... CORNERS=fast RSP_TOP_HOLD_CORNER=fast RSP_TOP_HOLD_MODE=shift run ...
+   make -f $FLOW_HOME/Makefile ... FLOW_VARIANT=base do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+   make -f $FLOW_HOME/Makefile ... FLOW_VARIANT=base do-finish do-gds
+
+Detailed routing took an hour and ended with no violation (16,660 after the first pass,
+against 15,190 on release 1.3's build). Sign-off then read the routed base at SS::
+
+   signoff run signoff/rsp_top.toml -D handoff=base --only power,ir --out build/signoff/early_rsp_top
+
+   PASS  power        3 of 3 items passed, 213 s
+           note: each rsp_engine counts with the 32.94 mW of its own run
+   PASS  ir           2 of 2 items passed, 537 s
+   figures: power_mw=269.57
+
+with VDD at 1.3167% (8.3 mV at ``u_engine_5``) and VSS at 1.3763% (8.67 mV at
+``u_engine_6``). A first reading of the same database, before the engine's sign-off report
+was copied into the clone's build folder, counted the engines at their Liberty power alone
+(``power_mw=6.0282``) and is void.
+
+Before and after
+----------------
+
+Static IR drop, VDD / VSS, as the share of each corner's supply (0.70 V at TT, 0.63 V at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Release 1.3, TT
+     - Release 1.3, SS
+     - Groups of four, SS
+   * - top
+     - 2.0%
+     - 1.5261% / 1.6791%
+     - 1.8841% / 2.0730% (fails)
+     - 1.3167% / 1.3763% (routed by hand, no closing ECO)
+   * - top, leakage ECO (release 1.5)
+     - 2.0%
+     - 1.5000% / 1.6504%
+     - 1.8517% / 2.0375% (fails)
+     - not built
+   * - engine (unchanged)
+     - 1.0%
+     - 0.2504% / 0.1727%
+     - 0.2654% / 0.1841%
+     - 0.2654% / 0.1841%
+
+The engine's figures are run rsp_top 22's. The engine does not change with the top's grid.
+
+Not done
+--------
+
+- No top with the four-strap grid is built by ``make`` or signed off: the global-route stage
+  has to run again with the mended guard (commit 96cd17e), and then the route, the closing ECO
+  (threshold and boundary trim steps), the hand-off, the whole sign-off of the top, the
+  project's flat scripts and the leakage ECO.
+- The mended guard passed one session (334 buffers at 140 um, two hold passes), not a whole
+  stage at its settings (100 um, 924 buffers), and the slew miss that it is for (run rsp_top
+  21's closing ECO) is not yet judged on a build with it.

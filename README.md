@@ -23,8 +23,9 @@ sign-off read the drop before, both levels gave `SIGNOFF PASS`). And skew across
 reads 135.4 ps at SS on `u_engine_2/u_output_queue/result_free` into
 `u_out_arbiter/g_engine[2].beat_first`, against 100 ps, which `make signoff` lists as a pending
 row. **Release 1.6, which is to fix both, is not built yet.** The grid fix is in the top's power
-grid script (commit 0dcf411, runs/rsp_top_23_grid_groups.rst): M8 straps in groups of four
-read 1.38% on release 1.3's routed top with the grid made again, in a session of our own.
+grid script (commit 0dcf411, runs/rsp_top_23_grid_groups.rst): with M8 straps in groups of four,
+sign-off's `ir` check passes a routed top at 1.38% on VSS and 1.32% on VDD, on a database whose
+build stopped in its global-route stage and was routed by hand (no closing ECO).
 The skew fix is in the top's clock tree scripts (runs/rsp_top_21_boundary_skew.rst): the engine's
 view gives each port's register arrivals, and the top pads and trims its own registers into
 the windows that the limit leaves. On a development build of the top from its tree stage (run
@@ -75,7 +76,7 @@ engine off at SS (runs/rsp_top_22_ir_at_ss.rst), and from run rsp_top 23, which 
 | tap arrivals within 15 ps | 13.2 ps (SS), 13.4 ps (FF) | scripts/signoff/tap_spread.py |
 | hold buffers under 10% of cell area | engine 7.27%, top 3.60% | scripts/signoff/hold_buffers.py |
 | SLVT at most 35% of cells | engine 20.1%, top 9.2% | scripts/signoff/slvt_share.py |
-| static IR drop at most 3% at SS (top share 2.0%, engine 1.0%) | engine 0.27% at SS (0.25% at TT), the same after the leakage ECO; top 1.88% on VDD and 2.07% on VSS at SS: **missed** on VSS (1.53% and 1.68% at TT, run rsp_top 17), 2.04% on VSS after the leakage ECO; the top's grid is mended in the flow (commit 0dcf411, M8 straps in groups of four), which read 1.32% and 1.38% on release 1.3's routed top with the grid made again, in a session of our own; no top with that grid is signed off yet | sign-off ir at SS, runs rsp_top 22 (engine) and 23 (top) |
+| static IR drop at most 3% at SS (top share 2.0%, engine 1.0%) | engine 0.27% at SS (0.25% at TT), the same after the leakage ECO; top 1.88% on VDD and 2.07% on VSS at SS: **missed** on VSS (1.53% and 1.68% at TT, run rsp_top 17), 2.04% on VSS after the leakage ECO; the top's grid is mended in the flow (commit 0dcf411, M8 straps in groups of four): sign-off's `ir` passes a routed top with it at 1.32% on VDD and 1.38% on VSS at SS, a database routed partly by hand, without the closing ECO; no top with that grid is signed off yet | sign-off ir at SS, runs rsp_top 22 (engine) and 23 (top) |
 | no scan chain over 800 flops | engine 8 chains of 520; top 80 chains of 189 to 611, 16 of them the top's own; the shift simulation passes through all of them | scripts/signoff/scan_chains.py; `make scan-shift` |
 | outline: engine at most 13,400 um2, top at most 150,000 um2 and 1.8 to 2.2:1, channels at most 12 um | engine 13,354 um2; top 146,426 um2, 2.08:1, channels 10.008 and 11.976 um | sign-off size and goals (die area); scripts/check_floorplan.py (ratio and channels) |
 | 800 M segments/s | 800 (all eight engines); trains of eight 800; random indices 652 | top testbench, workload and trains runs |
@@ -111,8 +112,8 @@ credit against the path; release 1.0 read 126 ps (SS) and 118 ps (FF) that way a
 | four-state reset simulation, scan shift simulation | `make xcheck` passes on release 1.3's synthesized netlists and `make scan-shift` on its databases (all 8 engine chains and 80 top chains) |
 | flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run by `make signoff` on release 1.3: all pass but skew (135.4 ps at SS, pending), `SIGNOFF SUMMARY OPEN` since commit f2f63c6 |
 | hand-off views (`make handoff`) and acceptance records (`make acceptance`) | made from release 1.3 (15 views, every check passed; runs/rsp_top_18_acceptance.rst, whose figures equal release 1.1's, with the engine against its budget SDC; the port-budget check passes against the budgets written from release 1.1) |
-| boundary skew fix (release 1.6, not built) | diagnosis on release 1.3 and development builds of the top from its tree stage (run rsp_top 21, runs/rsp_top_21_boundary_skew.rst); the top's tree scripts pad and trim its boundary registers into their windows (commits eba5f0c to 445bbcd); development build: boundary skew 98.5 ps (SS) and 86.7 ps (FF), closing ECO stopped on a slew miss that sign-off fails too |
-| power and static IR drop at SS | sign-off judges both at SS at both levels and in the leakage configurations (commit 1098571), `make power-tt` gives TT figures beside them; engine and leakage ECO pass at SS on their rebuilt databases (run rsp_top 22); release 1.3's top fails sign-off's `ir` at SS (VSS 2.07% against 2.0%, run rsp_top 23); the grid fix (commit 0dcf411) is in the top's flow and its top is being built (run rsp_top 23), not yet signed off |
+| boundary skew fix (release 1.6, not built) | diagnosis on release 1.3 and development builds of the top from its tree stage (run rsp_top 21, runs/rsp_top_21_boundary_skew.rst); the top's tree scripts pad and trim its boundary registers into their windows (commits eba5f0c to 445bbcd); development build: boundary skew 98.5 ps (SS) and 86.7 ps (FF), closing ECO stopped on a slew miss that sign-off fails too; the long-wire guard for that miss (commits 589afff, 3f55402) stopped the first whole build of this flow (run rsp_top 23) in its global-route stage, mended in commit 96cd17e on one session only |
+| power and static IR drop at SS | sign-off judges both at SS at both levels and in the leakage configurations (commit 1098571), `make power-tt` gives TT figures beside them; engine and leakage ECO pass at SS on their rebuilt databases (run rsp_top 22); release 1.3's top fails sign-off's `ir` at SS (VSS 2.07% against 2.0%, run rsp_top 23); the grid fix (commit 0dcf411) is in the top's flow; its build stopped in the global-route stage on the long-wire guard (EST-0104, mended in commit 96cd17e, the stage not run again), and on that stage's database, routed by hand with the guard off, sign-off's `ir` passes at 1.38% (VSS); no top with the fix is built by `make` or signed off |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
 
 ## Documents
