@@ -60,7 +60,8 @@ on the build of release 1.2's clean checkout), read by `make signoff` (the sign-
 both levels and the project's flat scripts with the eight engines of the same build).
 runs/signoff.csv is recorded from that build (`signoff run --record`, which added the top's
 `aspect_ratio`; every other row equals release 1.2's), and its `-leakage` rows from release
-1.5's. The skew row's figures are from `make signoff` on release 1.3's build at commit f2f63c6
+1.5's; the power rows hold the SS figures of the rebuilt releases, by runs rsp_top 22 (engine)
+and 23 (top). The skew row's figures are from `make signoff` on release 1.3's build at commit f2f63c6
 and later (run rsp_top 20's clone), with the flat sessions that keep every boundary endpoint.
 Power and static IR drop are judged at SS since commit 1098571, and their figures come from run
 rsp_top 22, which built releases 1.3 and 1.5 again from an empty build folder and signed the
