@@ -193,6 +193,22 @@ with VDD at 1.3167% (8.3 mV at ``u_engine_5``) and VSS at 1.3763% (8.67 mV at
 was copied into the clone's build folder, counted the engines at their Liberty power alone
 (``power_mw=6.0282``) and is void.
 
+The whole sign-off of that routed base (``-D handoff=base --out build/signoff/base_rsp_top``)
+failed two checks that the stages after it are there for, and passed the rest that had ended
+when this record was written (drc still running)::
+
+   FAIL  macros       6 of 7 items passed, 213 s
+           fail lef/rsp_engine: 1 differences from the LEF that the layout was made with: the obstructions on M5
+   FAIL  slack        29 of 30 items passed, 245 s
+           fail hold/shift/FF: -0.002556 ns (at least 0), s_axi_wdata[23] to u_axil_regs.cmd_window[23]$_SDFFE_PN0P_/D; 2 of 20050 endpoints miss, by 0.004993 ns in all
+   PASS  routing      6 of 6 items passed, 876 s
+   PASS  ir           2 of 2 items passed, 974 s
+   PASS  lvs          7 of 7 items passed, 1161 s
+
+The base is routed against the engine's routing view, whose M5 obstruction the hand-off step
+(flow/rsp_top/handoff_db.tcl) replaces with the abstract's, and hold at FF is the closing ECO's
+to repair; neither step ran on this database.
+
 Before and after
 ----------------
 
