@@ -6,6 +6,22 @@
 # 320 ps). A margin on every net would buffer thousands of short ones, so we buffer only the
 # nets with a sink more than span_um from the driver whose estimated slew there is over
 # slew_ps. The buffer goes halfway to the far sinks, and the slew repair that follows sizes it.
+#
+# Nets driven by a tie cell are left alone: they hold a constant and never switch. On run
+# rsp_top 24, 68 of the 924 buffers went on such nets, from the tie cells of the engines'
+# unused seg_data inputs (placed at the top's west edge) to the engine pins up to 460 um
+# away. The engine abstract's pins have no slew limit, the buffers' inputs have, and after
+# route 21 of those inputs were over it at SS (up to 708 ps against 320 ps), which stopped
+# the closing ECO.
+proc rsp_constant_driver {iterm} {
+  foreach mterm [[[$iterm getInst] getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] in {INPUT INOUT}} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc rsp_buffer_long_wires {span_um slew_ps buffer_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -29,7 +45,11 @@ proc rsp_buffer_long_wires {span_um slew_ps buffer_cell} {
     if {[llength $drivers] != 1} {
       continue
     }
-    lassign [[sta::sta_to_db_pin [lindex $drivers 0]] getAvgXY] found driver_x driver_y
+    set driver [sta::sta_to_db_pin [lindex $drivers 0]]
+    if {[rsp_constant_driver $driver]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
     if {!$found} {
       continue
     }
