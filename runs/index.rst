@@ -357,6 +357,20 @@ is the global router's, and area is the standard-cell area without macros.
      - 0 (frozen: no net rerouted); sign-off drc and routing pass
      - 6,146.6 (sign-off)
      - :doc:`rsp_top_20_leakage`, :doc:`rsp_top_20_acceptance`
+   * - rsp_top 24 (release 1.6)
+     - both
+     - 727c681 (engine; equal at bfe1d11), bfe1d11 (top)
+     - both levels from an empty build folder; first top build stopped in the closing ECO on
+       21 slew misses at the long-wire guard's buffers on tie nets; guard mended, top built
+       again from global route; whole sign-off of both levels and the leakage ECO, flat
+       scripts, hand-off, acceptance (port budgets fail)
+     - +49.5 (sign-off); +33.5 flat
+     - 0
+     - +5.7 (sign-off); +3.0 flat
+     - 0
+     - 0 (router); sign-off drc, routing and lvs pass
+     - 6,413.6 (sign-off)
+     - :doc:`rsp_top_24_release_1_6`, :doc:`rsp_top_24_acceptance`
    * - rsp_top 23 (the top's grid at SS)
      - top
      - release 1.3's top 805a6b7 read from 0e54040; grid trials on it; new top at 0dcf411

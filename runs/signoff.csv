@@ -39,19 +39,19 @@ rsp_top,bench_segment_rate_msps,800
 rsp_top,bench_steady_end_ns,12173.8
 rsp_top,bench_steady_start_ns,4673.8
 rsp_top,bench_train_rate_msps,800
-rsp_top,cell_area_um2,6146.59
+rsp_top,cell_area_um2,6413.61
 rsp_top,core_area_um2,145842
 rsp_top,die_area_um2,146426
 rsp_top,excepted_endpoints,8
 rsp_top,exceptions,6
-rsp_top,hold_slack_ns,0.003953
+rsp_top,hold_slack_ns,0.005724
 rsp_top,max_delays_ns,1.25
 rsp_top,period_ns,1.25
-rsp_top,power_mw,269.458
-rsp_top,setup_slack_ns,0.059151
+rsp_top,power_mw,269.666
+rsp_top,setup_slack_ns,0.049543
 rsp_top,synth_cells,25681
 rsp_top,timed_endpoints,41174
-rsp_top,wire_length_um,939872
+rsp_top,wire_length_um,959812
 rsp_top-leakage,aspect_ratio,2.08289
 rsp_top-leakage,bench_ack_latency_cycles,18
 rsp_top-leakage,bench_arbiter_worst_wait_grants,7
@@ -62,16 +62,16 @@ rsp_top-leakage,bench_segment_rate_msps,800
 rsp_top-leakage,bench_steady_end_ns,12173.8
 rsp_top-leakage,bench_steady_start_ns,4673.8
 rsp_top-leakage,bench_train_rate_msps,800
-rsp_top-leakage,cell_area_um2,6146.59
+rsp_top-leakage,cell_area_um2,6413.61
 rsp_top-leakage,core_area_um2,145842
 rsp_top-leakage,die_area_um2,146426
 rsp_top-leakage,excepted_endpoints,8
 rsp_top-leakage,exceptions,6
-rsp_top-leakage,hold_slack_ns,0.00908
+rsp_top-leakage,hold_slack_ns,0.00949
 rsp_top-leakage,max_delays_ns,1.25
 rsp_top-leakage,period_ns,1.25
-rsp_top-leakage,power_mw,264.303
-rsp_top-leakage,setup_slack_ns,0.010063
+rsp_top-leakage,power_mw,264.521
+rsp_top-leakage,setup_slack_ns,0.010383
 rsp_top-leakage,synth_cells,25681
 rsp_top-leakage,timed_endpoints,41174
-rsp_top-leakage,wire_length_um,939872
+rsp_top-leakage,wire_length_um,959812
