@@ -182,8 +182,8 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, as straps on M9 across the whole block,
 and the chip feeds them from its bumps. Inside, M8 straps cross the middle of every engine
-and reach its M5 straps through via stacks (specification, Power grid): one pair in release
-1.3, groups of four in the top's flow since commit 0dcf411.
+and reach its M5 straps through via stacks (specification, Power grid), in groups of four
+since release 1.6 (one pair in release 1.3).
 
 The static IR limit of 3% per rail applies at SS (0.63 V) and is shared as 2.0% for the top,
 from its M9 pins to the engines' pins, and 1.0% inside each engine. Sign-off feeds the block
@@ -196,29 +196,33 @@ drop's share is larger at SS than at TT.
 
    * - Level
      - Share
-     - Measured at SS
-     - At TT
+     - Measured at SS (sign-off ``ir``)
+     - At TT (``make power-tt``)
      - Run
+   * - top, release 1.6
+     - 2.0%
+     - 1.32% on VDD (8.3 mV), 1.38% on VSS (8.7 mV)
+     - 1.07% on VDD, 1.11% on VSS
+     - rsp_top 24
+   * - top, leakage ECO on release 1.6
+     - 2.0%
+     - 1.29% on VDD, 1.35% on VSS
+     - 1.05% on VDD, 1.10% on VSS
+     - rsp_top 24
+   * - engine (releases 1.3 and 1.6)
+     - 1.0%
+     - 0.27% on VDD, 0.18% on VSS
+     - 0.25% on VDD, 0.17% on VSS
+     - rsp_top 24
    * - top, release 1.3
      - 2.0%
      - 1.88% on VDD, 2.07% on VSS: **missed**
      - 1.53% on VDD, 1.68% on VSS
-     - rsp_top 23 at SS (release 1.3, rebuilt), rsp_top 17 at TT (release 1.1)
-   * - top, M8 straps in groups of four
-     - 2.0%
-     - 1.32% on VDD, 1.38% on VSS (sign-off ``ir``), on a routed top that is no release: its
-       build stopped in global routing and was routed by hand, without the closing ECO
-     - not measured
      - rsp_top 23
-   * - engine
-     - 1.0%
-     - 0.27% on VDD, 0.18% on VSS
-     - 0.25% on VDD, 0.17% on VSS
-     - rsp_top 22 (release 1.3's engine, rebuilt)
 
-The leakage ECO changes the engine's figures by less than 0.01 point at SS, and lowers the
-top's by 0.04 point at SS (2.04% on VSS, 1.85% on VDD on release 1.5, run rsp_top 23), still
-over the top's share.
+The engine's leakage ECO changes its figures by less than 0.01 point. At SS the block draws
+269.7 mW (release 1.6, sign-off ``power`` with the workload's activity), of which each engine
+counts with its own run's 32.94 mW.
 
 Views
 -----
@@ -305,15 +309,18 @@ stage up to date and wrote the 15 files in 260 seconds on three threads, and eve
 passed (``handoff: PASS 15 views at commit 1c449a5``). On the same clone pulled to b44999b
 (run rsp_top 18) it wrote them again in 190 seconds (``handoff: PASS 15 views at commit
 b44999b``), and on the clean checkout of release 1.2 in 231 seconds (``handoff: PASS 15 views
-at commit 9c5d132``).
+at commit 9c5d132``). Release 1.6's build (run rsp_top 24's clone at bfe1d11, whose only change
+from the commit was runs/signoff.csv, written by sign-off's record) gave ``handoff: PASS 15
+views at commit bfe1d11 (the tree was dirty: 1 paths differ from the commit)``, with
+``RSP_HANDOFF_BUILD`` empty.
 
 Known misses
 ------------
 
-Both levels give ``SIGNOFF PASS`` at release 1.3 (commit b32595e), with passing ``--release``
-runs, and every project script passes on that build. Release 1.2's one open item, the
-aspect-ratio goal, is judged now that the locked goal divides ``die_width_um`` by
-``die_height_um``: 2.08, against 1.8 to 2.2.
+Both levels give ``SIGNOFF PASS`` at release 1.6 (commit bfe1d11, run rsp_top 24), with power
+and static IR drop judged at SS. No ``--release`` run was made on it. Every script of
+``make signoff`` passes on that build but the boundary skew, and ``make acceptance`` fails its
+port-budget check.
 
 .. list-table::
    :header-rows: 1
@@ -321,35 +328,45 @@ aspect-ratio goal, is judged now that the locked goal divides ``die_width_um`` b
    * - Miss
      - Figure
      - Limit
-   * - skew across the hierarchy, one engine-to-top path (the skew script, which since
-       commit f2f63c6 judges the worst path into every boundary endpoint; pending)
-     - 135.4 ps at SS, ``u_engine_2/u_output_queue/result_free`` into
-       ``u_out_arbiter/g_engine[2].beat_first``, slack positive
+   * - the engine's port budgets (``make acceptance``, port-budget check; listed in the
+       README)
+     - the top takes 744.6 ps at ``seg_data[8]`` of ``u_engine_7`` at SS, and 521 pin
+       figures are over their budgets; 14.3 ps at ``seg_credit`` of ``u_engine_4`` at FF
+     - 581 ps (``-max``), 53 ps (``-min``), constraints/rsp_engine.budget.sdc
+   * - skew across the hierarchy (the skew script, which judges the worst path into every
+       boundary endpoint; pending)
+     - 104.9 ps at SS and 109.9 ps at FF at worst, ``u_cfg_bridge.cfg_req_data[29]`` into
+       ``u_engine_7/u_config/cmd_data[29]`` (``u_engine_3`` at FF), slack positive; 63 paths
+       over the limit at SS, 721 at FF
      - 100 ps
 
-The miss comes from the top's clock tree: the engine's result, credit and response flops sit up
-to 38 ps later behind its clock pin than its result data flops, and the top's registers that
-face them were clocked by the top's mean. With the uncertainty and the derates on the clock
+The miss comes from the top's clock tree. With the uncertainty and the derates on the clock
 paths beyond the H-tree root, a boundary path starts at 88 to 95 ps of the 100 ps at SS, so the
-two registers may differ by a few ps only (runs/rsp_top_21_boundary_skew.rst). The fix is in the
-top's tree scripts and comes with release 1.6; the engine does not change, so its views stay as
-delivered.
+two registers may differ by a few ps only (runs/rsp_top_21_boundary_skew.rst). Release 1.6's
+tree scripts pad and trim the top's registers that face the engines' result, credit and
+response flops, and release 1.3's worst path (135.4 ps at SS) reads 90.8 ps; the paths over
+the limit now start at the configuration bridge and, at FF, at the dispatcher, and end in the
+engines, with a few from engines 2 and 3 into the output arbiter at SS (up to 102.8 ps). The
+engine does not change, so its views stay as delivered.
 
-Release 1.3's top misses its share of the static IR drop at SS: 2.07% on VSS against 2.0%
-(1.68% at TT), so sign-off's ``ir`` check fails it since the check reads SS (above, Power).
-Every other check of the sign-off command passes on the top's run in ``make signoff``, among
-them setup (+59.2 ps), hold in both modes (+4.0 ps at FF), slew and capacitance, drc, lvs and
-routing. Flat setup (+33.5 ps), flat hold (+0.8 ps at FF in shift mode,
-+1.6 ps in func mode), insertion (571 ps at SS), skew among registers (70 ps), tap spread
-(13.4 ps at FF), register clock slew at TT and hold buffers (top 3.60%, engine 7.27%) pass
-too; boundary skew does not (above).
+Every check of the sign-off command passes on release 1.6's top, among them setup (+49.5 ps
+at SS, on ``dlv_out_ready``), hold in both modes (+5.7 ps at FF), slew and capacitance, IR
+drop, drc, lvs and routing. Flat setup (+33.5 ps), flat hold (+3.0 ps at FF in shift mode,
+on ``s_axi_wdata[23]`` into ``u_axil_regs.cmd_window[23]``; +3.4 ps in func mode, inside
+engine 3), insertion (588 ps at SS), skew among registers (71 ps at SS, 72 ps at FF), tap
+spread (7.5 ps at FF) and hold buffers (top 5.59%, engine 7.27%) pass too; boundary skew does
+not (above).
 
-Flat hold is thinnest on ``scan_in[65]`` into ``u_cfg_bridge.cfg_req_data[17]`` (+0.8 ps
-in shift mode, +1.6 ps in func mode at FF) and ``scan_in[64]`` (+3.7 ps). Their budgets refer
-to the register nearest the clock's mean arrival; sign-off of the top alone takes that mean
-over the top's registers and reads these paths about 11 ps better. The chip's scan source
-should launch these two inputs no earlier than the budget's reference. Release 1.1 (run
-rsp_top 17) missed flat hold on them by 4.0 ps; the ECO stage's threshold step of run 18
-slowed their buffers (runs/rsp_top_18_threshold_eco.rst). Release 1.0 (run rsp_top 15)
-missed insertion (624 ps at SS), as the H-tree's root then took a detour around the scan
-inputs' buffers.
+The port budgets in constraints/rsp_engine.budget.sdc come from run rsp_top 17's flat
+sessions. Release 1.6's top takes longer than they allow on paths to and from the engines at
+SS, by up to 163.6 ps, and its ``seg_credit`` path is 38.7 ps shorter than the ``-min`` budget
+at FF; flat timing of both levels together passes. An engine built again against these
+budgets alone would not see the top's present paths. The cause was not traced and the budgets
+were not written again.
+
+The AXI inputs' budgets refer to the register nearest ``shift_clk``'s mean arrival in shift
+mode; sign-off of the top alone takes that mean over the top's registers. The chip's sources
+should launch the inputs no earlier than their budgets' reference. Release 1.3 (commit
+b32595e) misses the top's share of the static IR drop at SS (2.07% on VSS, run rsp_top 23).
+Release 1.1 (run rsp_top 17) missed flat hold on ``scan_in[65]`` by 4.0 ps, and release 1.0
+(run rsp_top 15) missed insertion (624 ps at SS).

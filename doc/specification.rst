@@ -869,21 +869,20 @@ Power grid
 M8 and M9 carry power over the whole top and reach the engines' M5 straps through via
 stacks. The static IR limit of 3% per rail holds at SS and is shared as 2.0% for the top (from
 the bumps to the engine pins) and 1.0% inside the engine, with 2.5 mW for each SRAM macro.
-Sign-off judges the drop at SS. On release 1.3 it reads 0.27% in the engine at SS (run rsp_top
-22), against 0.25% at TT, and 2.07% on VSS in the top (1.88% on VDD), against 1.68% at TT: the
-top misses its share at SS (run rsp_top 23). The grid below mends it: sign-off reads 1.38% on
-VSS and 1.32% on VDD at SS on a routed top with it (run rsp_top 23, a database routed by hand
-after its build stopped in global routing, without the closing ECO). No top with it is signed
-off yet.
+Sign-off judges the drop at SS. On release 1.6 (run rsp_top 24) it reads 1.32% on VDD
+(8.3 mV) and 1.38% on VSS (8.7 mV) in the top, and 0.27% on VDD and 0.18% on VSS in the engine
+(1.07%, 1.11%, 0.25% and 0.17% at TT, which judges nothing). Release 1.3's top, with one M8
+pair where the groups below stand, read 2.07% on VSS at SS and missed its share (run rsp_top
+23).
 
 On the top, M9 straps of 1.6 um stand every 21.6 um and carry the block's supply pins. M8
 straps of 0.8 um, 0.8 um apart, run across in groups of four (VDD, VSS, VDD, VSS) at a pitch
 of one sixth of the distance between the middles of the two engine rows (21.256 um, computed
 by the grid script from the placed engines), so that one group crosses the middle of every
 engine, where the top's drop analysis draws each engine's current from its M5 pins: each
-engine pin meets a stack of its net 0.8 um and another 2.4 um from its middle. Release 1.3
-has one pair (VSS, VDD) where the group stands, and one stack a pin. The top's own M5 straps (0.12 um every 5.4 um) stop 0.27 um short of the engines and
-so reach every rail of the rows beside them. M6 and M7 carry no power straps, only the via
+engine pin meets a stack of its net 0.8 um and another 2.4 um from its middle. The top's own
+M5 straps (0.12 um every 5.4 um) stop 0.27 um short of the engines and so reach every rail of
+the rows beside them. M6 and M7 carry no power straps, only the via
 stacks from M5 to M8.
 
 Scan

@@ -9,30 +9,27 @@ identical reassembly engines (`rsp_engine`, six 256x64 SRAMs each), hardened as 
 partition, under a shared top (`rsp_top`) with the dispatcher, the output arbiter and an
 AXI4-Lite register block.
 
-![Routed top, release 1.3](runs/images/rsp_top_18_small.png)
+![Routed top, release 1.6](runs/images/rsp_top_24_route.png)
 
-The routed top of release 1.3 (run rsp_top 18): eight square engines in two rows of four, row
+The routed top of release 1.6 (run rsp_top 24): eight square engines in two rows of four, row
 1 mirrored, the dispatcher and register block in the west strip, the output arbiter in the
-east strip, 552.3 x 265.1 um (2.08:1). runs/images/rsp_top_18_route.png is the larger picture.
+east strip, 552.3 x 265.1 um (2.08:1).
 
-**The handed-off release is 1.3 (commit b32595e), and it is not signed off.** Two targets of
-the specification are missed. Its top misses its share of the static IR drop at SS, the corner
-of the targets, at which sign-off judges it since commit 1098571: VSS reads 2.07% against 2.0%
-(run rsp_top 23), so sign-off's `ir` check fails the top (the engine passes at SS; at TT, where
-sign-off read the drop before, both levels gave `SIGNOFF PASS`). And skew across the hierarchy
-reads 135.4 ps at SS on `u_engine_2/u_output_queue/result_free` into
-`u_out_arbiter/g_engine[2].beat_first`, against 100 ps, which `make signoff` lists as a pending
-row. **Release 1.6, which is to fix both, is not built yet.** The grid fix is in the top's power
-grid script (commit 0dcf411, runs/rsp_top_23_grid_groups.rst): with M8 straps in groups of four,
-sign-off's `ir` check passes a routed top at 1.38% on VSS and 1.32% on VDD, on a database whose
-build stopped in its global-route stage and was routed by hand (no closing ECO).
-The skew fix is in the top's clock tree scripts (runs/rsp_top_21_boundary_skew.rst): the engine's
-view gives each port's register arrivals, and the top pads and trims its own registers into
-the windows that the limit leaves. On a development build of the top from its tree stage (run
-rsp_top 21, at commit 445bbcd) flat sessions read 98.5 ps at SS and 86.7 ps at FF, with flat
-setup +30.9 ps, hold +3.4 ps, insertion 578 ps and tap spread 4.7 ps, on the sign-off command's
-extraction as on the flow's; that build's closing ECO stopped on one data net over its slew limit
-(365 ps against 320 at SS), which the sign-off command fails too, so it is no candidate.
+**The current release is 1.6 (commit bfe1d11, run rsp_top 24).** Both levels give
+`SIGNOFF PASS` on it, with power and static IR drop judged at SS, the corner of the targets:
+the top's drop is 1.32% on VDD and 1.38% on VSS against its 2.0% share, and the engine's 0.27%
+and 0.18% against 1.0% (runs/rsp_top_24_release_1_6.rst). Release 1.6 builds the top with M8
+straps in groups of four (commit 0dcf411, runs/rsp_top_23_grid_groups.rst), the clock tree
+scripts that pad and trim the top's boundary registers (runs/rsp_top_21_boundary_skew.rst) and
+a long-wire guard at global route; the engine is release 1.3's. One target of the
+specification is still missed, and `make signoff` lists it as a pending row: skew across the
+hierarchy reads 104.9 ps at SS and 109.9 ps at FF at worst against 100 ps, on
+`u_cfg_bridge.cfg_req_data[29]` into an engine's `u_config/cmd_data[29]`, with 63 paths over
+the limit at SS and 721 at FF (release 1.3: 135.4 ps at SS, 94.9 ps at FF). And the
+engine's port budgets, which `make acceptance` checks against flat timing, no longer hold:
+release 1.6's top takes up to 163.6 ps more than they allow at SS (521 pin figures over), while
+flat timing of both levels passes (Status below). Release 1.3 (commit b32595e) misses the top's
+share of the IR drop at SS (2.07% on VSS, run rsp_top 23).
 
 ## Releases
 
@@ -41,44 +38,42 @@ extraction as on the flow's; that build's closing ECO stopped on one data net ov
 | 1.0 | e4ee431 | clean checkout, runs rsp_engine 10 and rsp_top 15 | engine signed off; top missed insertion (624 ps) | runs/rsp_top_15_release.rst |
 | 1.1 | 1c449a5 | clean checkout, run rsp_top 17 | engine signed off; top open on the aspect-ratio goal and flat hold (-4.0 ps) | runs/rsp_top_17_release.rst |
 | 1.2 | 9c5d132 | clean checkout, run rsp_top 18 | engine signed off; top open on the aspect-ratio goal only (a misstated limit) | runs/rsp_top_18_release.rst |
-| 1.3 | b32595e | release 1.2's build | both levels `SIGNOFF PASS` with `--release` runs; since commit f2f63c6 the skew script fails it (135.4 ps) | runs/rsp_top_18_release_1_3.rst |
+| 1.3 | b32595e | release 1.2's build | both levels `SIGNOFF PASS` with `--release` runs; since commit f2f63c6 the skew script fails it (135.4 ps), and since commit 1098571 the top fails `ir` at SS (2.07%) | runs/rsp_top_18_release_1_3.rst |
 | 1.4 | ea71cd8 | leakage ECO on release 1.3 (runs rsp_engine 11, rsp_top 19) | leakage configurations `SIGNOFF OPEN` on both 60% goals; acceptance failed its port budgets | runs/rsp_top_19_leakage.rst |
 | 1.5 | 805a6b7 | leakage ECO, second build (runs rsp_engine 12, rsp_top 20) | top's leakage goal met, engine's open (its SRAMs); acceptance passes | runs/rsp_top_20_leakage.rst |
+| 1.6 | bfe1d11 | empty build folder, run rsp_top 24 (engine equal to release 1.3's), with the leakage ECO on it | both levels `SIGNOFF PASS`, IR drop judged at SS; `make signoff` open on boundary skew (104.9 ps at SS, 109.9 ps at FF); leakage configurations open on the engine's leakage goal only; acceptance fails its port budgets | runs/rsp_top_24_release_1_6.rst |
 
-Releases 1.4 and 1.5 are the leakage ECO on release 1.3's routed databases; the hand-off stays
-release 1.3's (`make handoff`), and `make handoff RSP_HANDOFF_DATABASE=leakage` delivers the
-ECO's. The ECO swapped 10,633 engine cells and 16,946 top cells to slower thresholds in place,
-and brought leakage at SS from 1.4111 to 1.0500 mW in the engine and from 1.0772 to 0.6257 mW
-in the top's own cells, by runs rsp_top 20 and 22 (at TT from 0.8641 to 0.8106 mW and from
-0.1437 to 0.0837 mW). The engine's 60% goal is out of reach: at SS its six SRAMs and the clock
+Releases 1.4 and 1.5 are the leakage ECO on release 1.3's routed databases. `make handoff`
+delivers the build of the checkout (release 1.6 at bfe1d11), and
+`make handoff RSP_HANDOFF_DATABASE=leakage` the leakage ECO's on it. The ECO swaps cells to
+slower thresholds in place: on release 1.6 16,685 top cells (leakage of the top's own cells
+0.6197 mW at SS, against the goal of 0.6463 mW, 60% of release 1.3's 1.0772 mW), and in the
+engine, which release 1.6 leaves as release 1.3's, the 10,633 cells of release 1.5 (1.4111 to
+1.0500 mW at SS). The engine's 60% goal is out of reach: at SS its six SRAMs and the clock
 tree's SLVT buffers, which the ECO keeps, leak 68% of its release figure (signoff/pending).
 
 ## Targets and results
 
-Every figure comes from release 1.3 (commit b32595e, run rsp_top 18 with run rsp_engine 10,
-on the build of release 1.2's clean checkout), read by `make signoff` (the sign-off command at
-both levels and the project's flat scripts with the eight engines of the same build).
-runs/signoff.csv is recorded from that build (`signoff run --record`, which added the top's
-`aspect_ratio`; every other row equals release 1.2's), and its `-leakage` rows from release
-1.5's; the power rows hold the SS figures of the rebuilt releases, by runs rsp_top 22 (engine)
-and 23 (top). The skew row's figures are from `make signoff` on release 1.3's build at commit f2f63c6
-and later (run rsp_top 20's clone), with the flat sessions that keep every boundary endpoint.
-Power and static IR drop are judged at SS since commit 1098571, and their figures come from run
-rsp_top 22, which built releases 1.3 and 1.5 again from an empty build folder and signed the
-engine off at SS (runs/rsp_top_22_ir_at_ss.rst), and from run rsp_top 23, which read release
-1.3's top at SS (runs/rsp_top_23_grid_groups.rst). "Engine" figures are of the partition alone.
+Every figure comes from release 1.6 (commit bfe1d11, run rsp_top 24: both levels built by
+`make` from an empty build folder), read by the sign-off command at both levels and the
+project's flat scripts with the eight engines of the same build, as `make signoff` runs them
+(runs/rsp_top_24_release_1_6.rst). Power and static IR drop are judged at SS; the TT figures
+beside them are `make power-tt`'s on the same databases and judge nothing. runs/signoff.csv
+holds the top's rows from that run (`signoff run --record`) and its `-leakage` rows from the
+leakage ECO on release 1.6; the engine's rows stand from release 1.3, which the rebuilt engine
+equals (its record check, 17 of 17). "Engine" figures are of the partition alone.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
-| 800 MHz, setup met flat at SS | engine +33.5 ps; top +59.2 ps; flat +33.5 ps | sign-off slack; scripts/signoff/flat_timing.py |
-| hold met flat at FF | engine +3.4 ps; top +4.0 ps in func and shift mode; flat +0.8 ps (shift) and +1.6 ps (func), on `scan_in[65]` into its first flop, a thin margin (release 1.1: -4.0 ps) | as above |
-| insertion at most 600 ps (700 behind the divider) | flat core_clk 571 ps at SS, 402 ps at FF; axi_clk 484 ps | scripts/signoff/clock_insertion.py |
-| skew at most 100 ps across the hierarchy | flat core_clk spread 70 ps at SS and 63 ps at FF; boundary paths (the worst into each endpoint) 135.4 ps at SS and 94.9 ps at FF: **missed** at SS on one engine-to-top path, pending | scripts/signoff/clock_skew.py; runs/rsp_top_20_leakage.rst |
-| tap arrivals within 15 ps | 13.2 ps (SS), 13.4 ps (FF) | scripts/signoff/tap_spread.py |
-| hold buffers under 10% of cell area | engine 7.27%, top 3.60% | scripts/signoff/hold_buffers.py |
-| SLVT at most 35% of cells | engine 20.1%, top 9.2% | scripts/signoff/slvt_share.py |
-| static IR drop at most 3% at SS (top share 2.0%, engine 1.0%) | engine 0.27% at SS (0.25% at TT), the same after the leakage ECO; top 1.88% on VDD and 2.07% on VSS at SS: **missed** on VSS (1.53% and 1.68% at TT, run rsp_top 17), 2.04% on VSS after the leakage ECO; the top's grid is mended in the flow (commit 0dcf411, M8 straps in groups of four): sign-off's `ir` passes a routed top with it at 1.32% on VDD and 1.38% on VSS at SS, a database routed partly by hand, without the closing ECO; no top with that grid is signed off yet | sign-off ir at SS, runs rsp_top 22 (engine) and 23 (top) |
-| no scan chain over 800 flops | engine 8 chains of 520; top 80 chains of 189 to 611, 16 of them the top's own; the shift simulation passes through all of them | scripts/signoff/scan_chains.py; `make scan-shift` |
+| 800 MHz, setup met flat at SS | engine +33.5 ps; top +49.5 ps; flat +33.5 ps | sign-off slack; scripts/signoff/flat_timing.py |
+| hold met flat at FF | engine +3.4 ps; top +5.7 ps in func and shift mode; flat +3.0 ps (shift) and +3.4 ps (func) | as above |
+| insertion at most 600 ps (700 behind the divider) | flat core_clk 588 ps at SS, 430 ps at FF; axi_clk 523 ps at SS | scripts/signoff/clock_insertion.py |
+| skew at most 100 ps across the hierarchy | flat core_clk spread 71 ps at SS and 72 ps at FF; boundary paths (the worst into each endpoint) 104.9 ps at SS and 109.9 ps at FF at worst, on `u_cfg_bridge.cfg_req_data[29]` into `u_engine_7/u_config/cmd_data[29]` (`u_engine_3` at FF), with 63 of 5,988 paths over 100 ps at SS and 721 at FF: **missed**, pending | scripts/signoff/clock_skew.py |
+| tap arrivals within 15 ps | 7.2 ps (SS), 7.5 ps (FF) | scripts/signoff/tap_spread.py |
+| hold buffers under 10% of cell area | engine 7.27%, top 5.59% | scripts/signoff/hold_buffers.py |
+| SLVT at most 35% of cells | engine 20.1%, top 8.6% | scripts/signoff/slvt_share.py |
+| static IR drop at most 3% at SS (top share 2.0%, engine 1.0%) | top 1.32% on VDD and 1.38% on VSS at SS (1.07% and 1.11% at TT); engine 0.27% and 0.18% at SS (0.25% and 0.17% at TT); leakage ECO on release 1.6: top 1.29% and 1.35% at SS (1.05% and 1.10% at TT), engine 0.27% and 0.18% | sign-off ir at SS, run rsp_top 24; `make power-tt` (TT) |
+| no scan chain over 800 flops | engine 8 chains of 520; top 80 chains of 189 to 611, 16 of them the top's own | scripts/signoff/scan_chains.py |
 | outline: engine at most 13,400 um2, top at most 150,000 um2 and 1.8 to 2.2:1, channels at most 12 um | engine 13,354 um2; top 146,426 um2, 2.08:1, channels 10.008 and 11.976 um | sign-off size and goals (die area); scripts/check_floorplan.py (ratio and channels) |
 | 800 M segments/s | 800 (all eight engines); trains of eight 800; random indices 652 | top testbench, workload and trains runs |
 | segment-in to ACK-out at most 20 cycles | 18 | top testbench, workload run |
@@ -86,19 +81,18 @@ engine off at SS (runs/rsp_top_22_ir_at_ss.rst), and from run rsp_top 23, which 
 | slew and capacitance within the library's limits | met at both levels, every corner and mode | sign-off electrical |
 
 The boundary skew is the clock's share of each path's slack (doc/verification.rst). The
-script judges the paths that the flat sessions keep: since commit f2f63c6 the worst path into
-every boundary endpoint of each check (before, the 20 worst by slack, which passed releases 1.2
-to 1.4). Release 1.3's build then reads 135.4 ps at SS on
-`u_engine_2/u_output_queue/result_free` into `u_out_arbiter/g_engine[2].beat_first` (94.9 ps
-at FF), whose slack is positive: the arbiter's beat registers of engine 2 are clocked that far
-ahead of the engine's result registers. Of each such path's 135.4 ps, 41.7 ps is the registers'
-difference and 93.7 ps the uncertainty and the derates beyond the H-tree root, which leaves a
-few ps for the difference (doc/specification.rst, Skew across the boundary). The fix is in the
-top's clock tree scripts and not yet in a release (runs/rsp_top_21_boundary_skew.rst); the
-leakage ECO keeps every clock cell and reads the same as release 1.3. Until commit
-a3abf3b the figure was OpenSTA's own `clk_skew`, which on hold paths counts the reconvergence
-credit against the path; release 1.0 read 126 ps (SS) and 118 ps (FF) that way and 75 ps and
-79 ps the new way.
+script judges the worst path into every boundary endpoint of each check. On release 1.6 the
+paths over 100 ps run from the top's configuration bridge into the engines' configuration
+registers and from engines 2 and 3 into the output arbiter at SS (up to 102.8 ps on the
+latter), and from the bridge and the dispatcher into every engine at FF. Release 1.3 read
+135.4 ps at SS (94.9 ps at FF) at worst, on `u_engine_2/u_output_queue/result_free` into
+`u_out_arbiter/g_engine[2].beat_first`; with the top's tree scripts, which pad and trim the
+top's registers into their windows (runs/rsp_top_21_boundary_skew.rst), that path reads
+90.8 ps at SS. Of a boundary
+path's skew, up to 95 ps at SS is the uncertainty and the derates beyond the H-tree root,
+which leaves a few ps for the registers' difference (doc/specification.rst, Skew across the
+boundary). Until commit a3abf3b the figure was OpenSTA's own `clk_skew`, which on hold paths
+counts the reconvergence credit against the path.
 
 ## Status
 
@@ -108,13 +102,13 @@ credit against the path; release 1.0 read 126 ps (SS) and 118 ps (FF) that way a
 | protocol models (`make model`) | pass, outside CI |
 | RTL of both levels, `RANGE_SLOTS` = 5 | frozen from commit ca3bd7d; the outlines drawn again without an RTL change (engine 115.56 x 115.56 um, top 552.258 x 265.14 um) |
 | engine and top testbenches, mutants | pass in CI; the two engine survivors of the mutant check are caught by the engine's probe run, which CI also runs (doc/verification.rst); the top checks round-robin fairness and each engine's order |
-| engine flow | run rsp_engine 10, rebuilt identically for releases 1.0, 1.1 and 1.2 and standing for 1.3; `SIGNOFF PASS` (release runs in 1.0, 1.2 and 1.3) |
-| top flow | run rsp_top 18 (releases 1.2 and 1.3): run rsp_top 17's flow, whose routed top it equals, and the ECO stage's threshold step (66 cells, no wire changed); `SIGNOFF PASS` and a passing `--release` run at release 1.3 |
-| four-state reset simulation, scan shift simulation | `make xcheck` passes on release 1.3's synthesized netlists and `make scan-shift` on its databases (all 8 engine chains and 80 top chains) |
-| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run by `make signoff` on release 1.3: all pass but skew (135.4 ps at SS, pending), `SIGNOFF SUMMARY OPEN` since commit f2f63c6 |
-| hand-off views (`make handoff`) and acceptance records (`make acceptance`) | made from release 1.3 (15 views, every check passed; runs/rsp_top_18_acceptance.rst, whose figures equal release 1.1's, with the engine against its budget SDC; the port-budget check passes against the budgets written from release 1.1) |
-| boundary skew fix (release 1.6, not built) | diagnosis on release 1.3 and development builds of the top from its tree stage (run rsp_top 21, runs/rsp_top_21_boundary_skew.rst); the top's tree scripts pad and trim its boundary registers into their windows (commits eba5f0c to 445bbcd); development build: boundary skew 98.5 ps (SS) and 86.7 ps (FF), closing ECO stopped on a slew miss that sign-off fails too; the long-wire guard for that miss (commits 589afff, 3f55402) stopped the first whole build of this flow (run rsp_top 23) in its global-route stage, mended in commit 96cd17e on one session only |
-| power and static IR drop at SS | sign-off judges both at SS at both levels and in the leakage configurations (commit 1098571), `make power-tt` gives TT figures beside them; engine and leakage ECO pass at SS on their rebuilt databases (run rsp_top 22); release 1.3's top fails sign-off's `ir` at SS (VSS 2.07% against 2.0%, run rsp_top 23); the grid fix (commit 0dcf411) is in the top's flow; its build stopped in the global-route stage on the long-wire guard (EST-0104, mended in commit 96cd17e, the stage not run again), and on that stage's database, routed by hand with the guard off, sign-off's `ir` passes at 1.38% (VSS); no top with the fix is built by `make` or signed off |
+| engine flow | run rsp_engine 10, rebuilt identically for releases 1.0, 1.1 and 1.2, standing for 1.3, and rebuilt again for release 1.6 (run rsp_top 24), which sign-off's record check finds equal to it; `SIGNOFF PASS` |
+| top flow | run rsp_top 24 (release 1.6): M8 straps in groups of four, the boundary registers padded and trimmed in the clock tree, the long-wire guard at global route (tie nets left alone since commit bfe1d11), the closing ECO's boundary trim and threshold steps; `SIGNOFF PASS` with power and IR drop at SS |
+| four-state reset simulation, scan shift simulation | `make xcheck` passes on release 1.6's synthesized netlists and `make scan-shift` on its databases (all 8 engine chains and 80 top chains), run rsp_top 24 |
+| flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run on release 1.6 (run rsp_top 24): all pass but skew (104.9 ps at SS, 109.9 ps at FF, pending), `SIGNOFF SUMMARY OPEN` |
+| hand-off views (`make handoff`) and acceptance records (`make acceptance`) | made from release 1.6 (15 views, every check passed; runs/rsp_top_24_acceptance.rst). **The port-budget check of `make acceptance` fails** on release 1.6: its top takes more than the engine's port budgets (constraints/rsp_engine.budget.sdc, written from run rsp_top 17) on 521 pin figures, at worst 744.6 ps against 581 ps at SS on `seg_data[8]` of `u_engine_7`, and less than the `-min` budget of `seg_credit` at FF by 38.7 ps; flat timing over both levels passes. The engine against that budget SDC misses hold by 24.9 ps at FF on `res_data[46]` (release 1.5's record: 17.7 ps). The budgets were not written again |
+| boundary skew | the top's tree scripts pad and trim its boundary registers into their windows (commits eba5f0c to 445bbcd, runs/rsp_top_21_boundary_skew.rst); on release 1.6 release 1.3's worst path reads 90.8 ps at SS (was 135.4), and 63 paths at SS and 721 at FF are over 100 ps, at worst 104.9 ps (SS) and 109.9 ps (FF) from the configuration bridge into the engines: missed, pending |
+| power and static IR drop at SS | sign-off judges both at SS at both levels and in the leakage configurations (commit 1098571), `make power-tt` gives TT figures beside them; release 1.6 passes at both levels (top 1.38% on VSS against 2.0%, run rsp_top 24), and so does its leakage ECO (top 1.35% on VSS), whose configurations stay open on the engine's leakage goal alone; release 1.3's top fails at SS (2.07% on VSS, run rsp_top 23) |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
 
 ## Documents
