@@ -220,7 +220,9 @@ drop's share is larger at SS than at TT.
      - 1.53% on VDD, 1.68% on VSS
      - rsp_top 23
 
-The engine's leakage ECO changes its figures by less than 0.01 point. At SS the block draws
+The top's TT figures count each engine with the power of its SS sign-off run (32.94 mW; the
+engine reads 33.05 mW at TT). The engine's leakage ECO changes its figures by less than 0.01
+point. At SS the block draws
 269.7 mW (release 1.6, sign-off ``power`` with the workload's activity), of which each engine
 counts with its own run's 32.94 mW.
 

@@ -177,7 +177,10 @@ the TT figures are ``make power-tt``'s and judge nothing:
      - 0.2654% / 0.1833%
 
 Release 1.3's and 1.5's figures are runs rsp_top 22 (engines) and 23 (tops). The engine is the
-same in both releases.
+same in both releases. The top's TT figures count every engine with the power of the
+engine's own sign-off run, which is the SS run (``note: each rsp_engine counts with the
+32.94 mW of its own run``, in ``make power-tt``'s top runs too; the engine reads 33.05 mW at
+TT), so they are not wholly TT figures.
 
 .. figure:: images/rsp_top_24_route.png
 
