@@ -373,7 +373,7 @@ the final run. Until then the engine is signed off against the planned budgets a
 
 .. Port budget table, written by scripts/acceptance/port_budgets.py up to its end mark
 
-The figures below come from the flat timing of run rsp_top 17 (commit 1c449a5) and are to be
+The figures below come from the flat timing of run rsp_top 24 (commit bfe1d11) and are to be
 generated again from the final run. "Left to the engine" is what a functional path keeps inside
 the engine of the 1,250 ps period, less 40 ps of setup uncertainty, after the -max budget.
 
@@ -389,67 +389,67 @@ the engine of the 1,250 ps period, less 40 ps of setup uncertainty, after the -m
      - shift -min
    * - ``seg_valid``, ``seg_data[*]``, ``seg_discard``
      - in
-     - 581
-     - 19
-     - 629
-     - 581
-     - 19
+     - 745
+     - 23
+     - 465
+     - 745
+     - 23
    * - ``seg_credit``
      - out
-     - 573
-     - 53
-     - 637
-     - 573
-     - 53
+     - 557
+     - -11
+     - 653
+     - 557
+     - -11
    * - ``cfg_req_*``
      - in
-     - 657
-     - 38
-     - 553
-     - 657
-     - 38
+     - 798
+     - 41
+     - 412
+     - 798
+     - 41
    * - ``cfg_rsp_*``
      - out
-     - 715
-     - 31
-     - 495
-     - 715
-     - 31
+     - 834
+     - 13
+     - 376
+     - 834
+     - 13
    * - ``res_credit``
      - in
-     - 408
-     - 1
-     - 802
-     - 408
-     - 1
+     - 483
+     - 9
+     - 727
+     - 483
+     - 9
    * - ``res_valid``, ``res_first``, ``res_data[*]``
      - out
-     - 594
-     - -56
-     - 616
-     - 594
-     - -56
+     - 638
+     - -36
+     - 572
+     - 638
+     - -36
    * - ``rst_n``
      - in
-     - 620
-     - 65
-     - 590
-     - 620
-     - 65
+     - 703
+     - 97
+     - 507
+     - 703
+     - 97
    * - ``scan_in[*]``
      - in
-     - 833
-     - -17
-     - 377
-     - 2,708
+     - 863
      - -18
+     - 347
+     - 2,736
+     - -19
    * - ``scan_out[*]``
      - out
-     - 798
-     - 36
-     - 412
-     - 2,673
-     - 37
+     - 799
+     - 40
+     - 411
+     - 2,676
+     - 41
 
 .. End of the port budget table
 
