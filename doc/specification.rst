@@ -364,8 +364,14 @@ its arrival at the engine pin after the engine's mean register clock. An output'
 long before the next mean register clock the top needs it, less the 40 ps of setup uncertainty
 (for ``-max``), or how long after that clock it must stay, less the 10 ps of hold uncertainty
 (for ``-min``, as a negative delay). Each ``-max`` budget is the largest figure of its port
-group over all eight engines at SS and FF, rounded up, and each ``-min`` budget is the smallest,
-rounded down, less the 25 ps of hold margin of the clock plan (Clocking). Unread bits of
+group over all eight engines at SS and FF, plus 5 ps for the leakage configuration, rounded up,
+and each ``-min`` budget is the smallest, rounded down, less the 25 ps of hold margin of the
+clock plan (Clocking). The leakage configuration is delivered with the same budgets. On
+release 1.6 its scan chains' figures, whose paths run between the top's ports and the engine's
+pins with no register between, rose by up to 2.8 ps (``scan_out[3]`` of ``u_engine_7`` at SS),
+although no cell on that path changed threshold, so the rise comes from the clock arrivals to
+which the figure and the top's port budgets refer; every ``-min`` figure kept at least 24.9 ps
+to its budget. Unread bits of
 ``seg_data`` and ``scan_en``, which case analysis holds in both modes, give no figure.
 ``make acceptance-budgets`` writes the SDC and the table below, and ``make acceptance`` compares
 the committed budgets with the flat timing of a run, pin by pin. The budget SDC is committed from
@@ -389,66 +395,66 @@ the engine of the 1,250 ps period, less 40 ps of setup uncertainty, after the -m
      - shift -min
    * - ``seg_valid``, ``seg_data[*]``, ``seg_discard``
      - in
-     - 745
+     - 750
      - 23
-     - 465
-     - 745
+     - 460
+     - 750
      - 23
    * - ``seg_credit``
      - out
-     - 557
+     - 562
      - -11
-     - 653
-     - 557
+     - 648
+     - 562
      - -11
    * - ``cfg_req_*``
      - in
-     - 798
+     - 803
      - 41
-     - 412
-     - 798
+     - 407
+     - 803
      - 41
    * - ``cfg_rsp_*``
      - out
-     - 834
+     - 839
      - 13
-     - 376
-     - 834
+     - 371
+     - 839
      - 13
    * - ``res_credit``
      - in
-     - 483
+     - 488
      - 9
-     - 727
-     - 483
+     - 722
+     - 488
      - 9
    * - ``res_valid``, ``res_first``, ``res_data[*]``
      - out
-     - 638
+     - 643
      - -36
-     - 572
-     - 638
+     - 567
+     - 643
      - -36
    * - ``rst_n``
      - in
-     - 703
+     - 708
      - 97
-     - 507
-     - 703
+     - 502
+     - 708
      - 97
    * - ``scan_in[*]``
      - in
-     - 863
+     - 868
      - -18
-     - 347
-     - 2,736
+     - 342
+     - 2,741
      - -19
    * - ``scan_out[*]``
      - out
-     - 799
+     - 804
      - 40
-     - 411
-     - 2,676
+     - 406
+     - 2,681
      - 41
 
 .. End of the port budget table

@@ -2,6 +2,7 @@
 
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -283,6 +284,15 @@ def test_budgets_pass_on_the_sessions_they_come_from(tmp_path):
     status, output = run("port_budget_check.py", folder, "--budgets", sdc)
     assert status == 0, output
     assert "port_budgets: PASS" in output
+
+
+def test_max_budgets_carry_the_leakage_allowance(tmp_path):
+    text = write_budgets(tmp_path, port_sessions(tmp_path)).read_text()
+    pairs = re.findall(r"# -max: .*?, (-?[0-9.]+) ps, plus 5\n.*? -max (-?[0-9]+) ", text)
+    assert len(pairs) == 18, text
+    # The comment gives the figure to 0.1 ps, the budget rounds the exact one up.
+    for figure, budget in pairs:
+        assert float(figure) + 5 - 0.05 <= int(budget) < float(figure) + 5 + 1.05
 
 
 def late_input(folder, sdc):

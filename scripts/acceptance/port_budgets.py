@@ -20,6 +20,11 @@ MODES = [("func", "core_clk"), ("shift", "shift_clk")]
 CORNERS = ["SS", "FF"]
 # Hold margin (ps) for 5% OCV on about 500 ps of clock that an engine and the top do not share
 HOLD_MARGIN = 25
+# Allowance (ps) on each -max budget for the leakage configuration, which is delivered with the
+# same budgets: on release 1.6 (run rsp_top 24's leakage ECO) the scan chains' figures, whose
+# paths run between top ports and engine pins, rose by up to 2.8 ps with no cell on the path
+# swapped, from the clock arrivals to which the figures refer
+LEAKAGE_ALLOWANCE = 5
 TABLE_START = ".. Port budget table, written by scripts/acceptance/port_budgets.py up to its end mark"
 TABLE_END = ".. End of the port budget table"
 
@@ -42,7 +47,7 @@ def derive(sessions):
             entry = budgets.setdefault((use.mode, use.group), {})
             current = entry.get(use.side)
             if use.side == "max" and (current is None or use.value > current[1].value):
-                entry["max"] = (math.ceil(use.value), use)
+                entry["max"] = (math.ceil(use.value + LEAKAGE_ALLOWANCE), use)
             if use.side == "min" and (current is None or use.value < current[1].value):
                 entry["min"] = (math.floor(use.value) - HOLD_MARGIN, use)
         if found:
@@ -60,12 +65,13 @@ def sdc_text(budgets, left_out, run, commit):
         "editing.",
         "# Reassembly engine port budgets (ps), from the mean clock arrival at the engine's registers",
         "",
-        "# Each -max is the most that the top takes at a pin of the group, over the eight engines at SS and FF,",
-        "# rounded up: an input's arrival after the engine's mean register clock, or an output's required time",
-        f"# before the next one less {SETUP_UNCERTAINTY:g} ps of setup uncertainty. Each -min is the least, rounded "
-        f"down, less {HOLD_MARGIN} ps",
-        "# of hold margin for OCV on the clock that the engine and the top do not share. Source this after the",
-        "# engine's clock, case analysis and set_load.",
+        "# Each -max is the most that the top takes at a pin of the group, over the eight engines at SS and FF:",
+        "# an input's arrival after the engine's mean register clock, or an output's required time before the",
+        f"# next one less {SETUP_UNCERTAINTY:g} ps of setup uncertainty, plus {LEAKAGE_ALLOWANCE} ps for the leakage "
+        "configuration, rounded up.",
+        f"# Each -min is the least, rounded down, less {HOLD_MARGIN} ps of hold margin for OCV on the clock that "
+        "the engine and",
+        "# the top do not share. Source this after the engine's clock, case analysis and set_load.",
     ]
     modes = {}
     for (mode, reason), ports in left_out.items():
@@ -85,6 +91,8 @@ def sdc_text(budgets, left_out, run, commit):
                 reason = f"{use.where()}, {use.value:.1f} ps"
                 if side == "min":
                     reason += f", less {HOLD_MARGIN}"
+                else:
+                    reason += f", plus {LEAKAGE_ALLOWANCE}"
                 lines.append(f"  # -{side}: {reason}")
                 lines.append(f"  set_{direction}_delay {{*}}$outside -{side} {budget} [get_ports {{{' '.join(patterns)}}}]")
     lines += ["} else {", '  error "rsp_engine.budget.sdc: neither core_clk nor shift_clk is defined"', "}", ""]
