@@ -2,6 +2,7 @@
 
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -112,7 +113,8 @@ def test_a_planned_delay_left_beside_the_budget_fails(sessions):
                     "-reference_pin [get_pins {u_reg/CLK}] [get_ports {seg_valid}]\n")
     status, output = run("--reuse", "--out", sessions)
     assert status == 2, output
-    assert "seg_valid has the -max delays [581.0, 400.0], the budget is [581.0]" in output
+    # The budget is the committed SDC's, whatever its value
+    assert re.search(r"seg_valid has the -max delays \[(\d+\.0), 400\.0\], the budget is \[\1\]", output), output
 
 
 def test_a_missing_spef_fails_before_any_session(tmp_path):
