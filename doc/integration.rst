@@ -4,25 +4,16 @@ Integration notes
 Blackcap-RSP is delivered as one hardened block, ``rsp_top``, with its eight reassembly
 engines (``rsp_engine``) inside. The NIC carries two ports and places one block for each.
 This page gives what the chip must provide to the block and what it may rely on. Figures
-name the run that made them. The delivered top is release 1.3 (commit b32595e), the same
-build as release 1.2 (run rsp_top 18, commit 9c5d132, 552.258 x 265.14 um), made from a clean
-checkout: release 1.1's routed top (run
-rsp_top 17) with 66 data cells of its ECO stage at a slower threshold and every wire as
-routed, with the square engine of run rsp_engine 10 (115.56 x 115.56 um), which signs off on
-its own. Figures of release 1.1 hold for run 18 where the threshold step changes nothing
-they measure (clock arrivals, pins, outline); some figures below were made on earlier runs
-and say so. Both levels are signed off at release 1.3; the skew target is missed on one
-engine-to-top path, which the project's skew script judges since commit f2f63c6 (Known misses
-below). Release 1.5 adds the leakage ECO of both levels (runs/rsp_top_20_leakage.rst; release
-1.4's first build of it is replaced): the same metal, with 10,633 engine cells and 16,946 top
-cells, registers among them, at a slower threshold. It is not signed off, since the engine's
-own leakage goal is out of reach (its SRAMs), but every other check passes, the top keeps the
-engine's port budgets (``make acceptance``, least margin 0.2 ps) and the top's own leakage is 58% of
-release 1.3's. Its databases come with ``make handoff RSP_HANDOFF_DATABASE=leakage``. The
-engine's clock-to-output and setup times change with its slower registers, so an integrator
-who takes the ECO's engine takes its Liberty views with it (build/rsp_engine/abstract_leakage);
-its pins, outline, clock pin and the tap arrivals do not move (each engine's mean register
-clock moves by 0.1 ps).
+name the run that made them. The delivered top is release 1.6 (commit bfe1d11, run rsp_top
+24), built by make from an empty build folder: 552.258 x 265.14 um, with eight copies of the
+square engine (115.56 x 115.56 um), which signs off on its own. Its misses are listed under
+Known misses. The engine's port budgets (constraints/rsp_engine.budget.sdc) are written from
+its flat timing (commit 62e6364). The leakage ECO of both levels on release 1.6 (run rsp_top 25)
+puts cells with setup to spare, registers among them, on a slower threshold with the same
+metal. Its databases come with ``make handoff RSP_HANDOFF_DATABASE=leakage``. The engine's
+clock-to-output and setup times change with its slower registers, so an integrator who takes
+the ECO's engine takes its Liberty views with it (build/rsp_engine/abstract_leakage); its pins,
+outline, clock pin and the tap arrivals do not move.
 
 Outline and pins
 ----------------
@@ -49,9 +40,8 @@ LEF, never from a copy of them. The side of each interface is the same in both.
    * - ``scan_en``, ``scan_in[79:0]``, ``scan_out[79:0]``
      - north
 
-In the LEF of run rsp_top 18 (``make handoff``) the 518 signal pins on the west and east edges
-are on M4 and the 263 on the north and south edges on M5; VDD and VSS are on M9
-(run rsp_top 09's LEF had the same layers). The block routes signals up to M7 and carries
+In the LEF of release 1.6 (``make handoff``) the 518 signal pins on the west and east edges
+are on M4 and the 263 on the north and south edges on M5; VDD and VSS are on M9. The block routes signals up to M7 and carries
 its supply on M8 and M9.
 
 Clocks
@@ -68,21 +58,20 @@ therefore be clocked with that latency from the common source, within the skew t
 chip's clock plan allows. A neighbour clocked at the edge of the ``clk`` pin would see the
 block's outputs about one insertion late and fail. The latency that the budgets assume is:
 
-.. list-table:: Mean register clock arrival after the ``clk`` pin, release 1.1 (``make handoff``, functional constraints, extracted parasitics)
+.. list-table:: Mean register clock arrival after the ``clk`` pin, release 1.6 (``make handoff``, functional constraints, extracted parasitics)
    :header-rows: 1
 
    * - Clock
      - SS
      - FF
    * - ``core_clk``
-     - 519.7 ps
-     - 380.7 ps
+     - 536.4 ps
+     - 395.7 ps
    * - ``axi_clk``
-     - 480.9 ps
-     - 350.9 ps
+     - 520.8 ps
+     - 387.3 ps
 
-Release 1.0 gave 554.5 ps and 412.0 ps for ``core_clk``: the H-tree's detour of that build
-(Known misses) made every register later. The timing views carry the block's clock tree as ``min_clock_tree_path`` and
+The timing views carry the block's clock tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``.
 
 .. list-table:: Port budgets
@@ -321,8 +310,9 @@ Known misses
 
 Both levels give ``SIGNOFF PASS`` at release 1.6 (commit bfe1d11, run rsp_top 24), with power
 and static IR drop judged at SS. No ``--release`` run was made on it. Every script of
-``make signoff`` passes on that build but the boundary skew, and ``make acceptance`` fails its
-port-budget check.
+``make signoff`` passes on that build but the boundary skew. ``make acceptance`` passes its
+port-budget check on it (least margin 5.1 ps) and on its leakage ECO (run rsp_top 25, least
+margin 2.7 ps), with the budgets of commit 62e6364, which are written from it.
 
 .. list-table::
    :header-rows: 1
@@ -330,11 +320,9 @@ port-budget check.
    * - Miss
      - Figure
      - Limit
-   * - the engine's port budgets (``make acceptance``, port-budget check; listed in the
-       README)
-     - the top takes 744.6 ps at ``seg_data[8]`` of ``u_engine_7`` at SS, and 521 pin
-       figures are over their budgets; 14.3 ps at ``seg_credit`` of ``u_engine_4`` at FF
-     - 581 ps (``-max``), 53 ps (``-min``), constraints/rsp_engine.budget.sdc
+   * - the engine alone against its budget SDC (``make engine-budgets``), hold at FF
+     - -4.9 ps on ``res_data[46]``; -1.1 ps (func) and -2.1 ps (shift) on ``scan_in[6]``
+     - 0 ps
    * - skew across the hierarchy (the skew script, which judges the worst path into every
        boundary endpoint; pending)
      - 104.9 ps at SS and 109.9 ps at FF at worst, ``u_cfg_bridge.cfg_req_data[29]`` into
@@ -359,12 +347,16 @@ engine 3), insertion (588 ps at SS), skew among registers (71 ps at SS, 72 ps at
 spread (7.5 ps at FF) and hold buffers (top 5.59%, engine 7.27%) pass too; boundary skew does
 not (above).
 
-The port budgets in constraints/rsp_engine.budget.sdc come from run rsp_top 17's flat
-sessions. Release 1.6's top takes longer than they allow on paths to and from the engines at
-SS, by up to 163.6 ps, and its ``seg_credit`` path is 38.7 ps shorter than the ``-min`` budget
-at FF; flat timing of both levels together passes. An engine built again against these
-budgets alone would not see the top's present paths. The cause was not traced and the budgets
-were not written again.
+The engine timed alone against its budget SDC (``make engine-budgets``) misses hold at FF by
+4.9 ps on the result link (``res_data[46]``) and by 1.1 ps (func) and 2.1 ps (shift) on the scan
+inputs, all within the 25 ps of hold margin that the budgets' ``-min`` values carry; flat hold
+across the boundary keeps at least +19.5 ps at FF (specification, Budgets from flat timing). The
+top asks more hold of the engine than the plan at seven pins: ``res_first`` of engines 2, 7 and
+3 and ``res_data[137]`` of engine 2, into the output arbiter, and
+``scan_in[7]`` and ``scan_in[4]`` of engine 6 and ``scan_in[5]`` of engine 3. A closing-ECO step
+that put hold buffers on the top's side of those pins was tried on a copy of release 1.6's
+routed top and did not route (779 violations after 64 passes, with four scan-enable nets that
+the router had to take up again after DRT-1231), so it is not in the flow.
 
 The AXI inputs' budgets refer to the register nearest ``shift_clk``'s mean arrival in shift
 mode; sign-off of the top alone takes that mean over the top's registers. The chip's sources

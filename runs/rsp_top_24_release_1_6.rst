@@ -204,8 +204,8 @@ Hand-off, acceptance, and what was not done
   The budgets were written from run rsp_top 17's flat sessions; on release 1.6 the top's
   paths to and from the far engines take longer against the engines' mean register clock,
   while flat timing over both levels passes (+33.5 ps setup, +3.0 ps hold). Why the top takes
-  up to 164 ps more than release 1.1 did was not traced, and the budgets were not written
-  again. It is listed as a miss (README, Status; doc/integration.rst, Known misses).
+  up to 164 ps more than release 1.1 did was not traced in this run. Run rsp_top 25
+  (runs/rsp_top_25_budgets.rst) traced it and wrote the budgets again from this run.
 - No ``--release`` run of the sign-off command was made on release 1.6.
 - ``make scan-shift`` (8 engine chains, 80 top chains) and ``make xcheck`` passed on release
   1.6's databases and netlists.
