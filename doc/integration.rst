@@ -197,7 +197,7 @@ drop's share is larger at SS than at TT.
      - 2.0%
      - 1.29% on VDD, 1.35% on VSS
      - 1.05% on VDD, 1.10% on VSS
-     - rsp_top 24
+     - rsp_top 25
    * - engine (releases 1.3 and 1.6)
      - 1.0%
      - 0.27% on VDD, 0.18% on VSS

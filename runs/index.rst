@@ -357,6 +357,20 @@ is the global router's, and area is the standard-cell area without macros.
      - 0 (frozen: no net rerouted); sign-off drc and routing pass
      - 6,146.6 (sign-off)
      - :doc:`rsp_top_20_leakage`, :doc:`rsp_top_20_acceptance`
+   * - rsp_top 25 (release 1.6's budgets and leakage ECO)
+     - both
+     - 7dc0fa7 and 62e6364, on run rsp_top 24's build
+     - the top's paths to the far engines traced; port budgets written from release 1.6, with
+       5 ps on each -max for the leakage configuration; leakage ECO of both levels built again
+       and signed off (open on the engine's leakage goal); acceptance passes on both databases;
+       a hold-buffer ECO at seven engine pins tried on a copy, did not route
+     - +10.0 engine, +10.2 top (sign-off); flat +10.0
+     - 0
+     - +8.5 engine, +9.5 top (sign-off); flat +5.0
+     - 0 (run 24's route)
+     - 0 (frozen: no net rerouted); sign-off drc and routing pass
+     - 6,413.6 (sign-off)
+     - :doc:`rsp_top_25_budgets`, :doc:`rsp_top_25_acceptance`
    * - rsp_top 24 (release 1.6)
      - both
      - 727c681 (engine; equal at bfe1d11), bfe1d11 (top)

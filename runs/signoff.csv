@@ -70,8 +70,8 @@ rsp_top-leakage,exceptions,6
 rsp_top-leakage,hold_slack_ns,0.00949
 rsp_top-leakage,max_delays_ns,1.25
 rsp_top-leakage,period_ns,1.25
-rsp_top-leakage,power_mw,264.521
-rsp_top-leakage,setup_slack_ns,0.010383
+rsp_top-leakage,power_mw,264.484
+rsp_top-leakage,setup_slack_ns,0.010243
 rsp_top-leakage,synth_cells,25681
 rsp_top-leakage,timed_endpoints,41174
 rsp_top-leakage,wire_length_um,959812

@@ -25,10 +25,11 @@ a long-wire guard at global route; the engine is release 1.3's. One target of th
 specification is still missed, and `make signoff` lists it as a pending row: skew across the
 hierarchy reads 104.9 ps at SS and 109.9 ps at FF at worst against 100 ps, on
 `u_cfg_bridge.cfg_req_data[29]` into an engine's `u_config/cmd_data[29]`, with 63 paths over
-the limit at SS and 721 at FF (release 1.3: 135.4 ps at SS, 94.9 ps at FF). And the
-engine's port budgets, which `make acceptance` checks against flat timing, no longer hold:
-release 1.6's top takes up to 163.6 ps more than they allow at SS (521 pin figures over), while
-flat timing of both levels passes (Status below). Release 1.3 (commit b32595e) misses the top's
+the limit at SS and 721 at FF (release 1.3: 135.4 ps at SS, 94.9 ps at FF). The engine's
+port budgets (constraints/rsp_engine.budget.sdc) are written from release 1.6's flat timing
+(commit 62e6364, runs/rsp_top_25_budgets.rst), and `make acceptance` passes its port-budget
+check on release 1.6 and on its leakage ECO; the engine timed alone against them misses hold at
+FF by up to 4.9 ps, within the 25 ps hold margin that the budgets carry (Status below). Release 1.3 (commit b32595e) misses the top's
 share of the IR drop at SS (2.07% on VSS, run rsp_top 23).
 
 ## Releases
@@ -41,15 +42,15 @@ share of the IR drop at SS (2.07% on VSS, run rsp_top 23).
 | 1.3 | b32595e | release 1.2's build | both levels `SIGNOFF PASS` with `--release` runs; since commit f2f63c6 the skew script fails it (135.4 ps), and since commit 1098571 the top fails `ir` at SS (2.07%) | runs/rsp_top_18_release_1_3.rst |
 | 1.4 | ea71cd8 | leakage ECO on release 1.3 (runs rsp_engine 11, rsp_top 19) | leakage configurations `SIGNOFF OPEN` on both 60% goals; acceptance failed its port budgets | runs/rsp_top_19_leakage.rst |
 | 1.5 | 805a6b7 | leakage ECO, second build (runs rsp_engine 12, rsp_top 20) | top's leakage goal met, engine's open (its SRAMs); acceptance passes | runs/rsp_top_20_leakage.rst |
-| 1.6 | bfe1d11 | empty build folder, run rsp_top 24 (engine equal to release 1.3's), with the leakage ECO on it | both levels `SIGNOFF PASS`, IR drop judged at SS; `make signoff` open on boundary skew (104.9 ps at SS, 109.9 ps at FF); leakage configurations open on the engine's leakage goal only; acceptance fails its port budgets | runs/rsp_top_24_release_1_6.rst |
+| 1.6 | bfe1d11 | empty build folder, run rsp_top 24 (engine equal to release 1.3's), with the leakage ECO on it | both levels `SIGNOFF PASS`, IR drop judged at SS; `make signoff` open on boundary skew (104.9 ps at SS, 109.9 ps at FF); leakage configurations open on the engine's leakage goal only; acceptance passes with the budgets written from it (commit 62e6364) and the leakage ECO built again against them (run rsp_top 25) | runs/rsp_top_24_release_1_6.rst, runs/rsp_top_25_budgets.rst |
 
 Releases 1.4 and 1.5 are the leakage ECO on release 1.3's routed databases. `make handoff`
 delivers the build of the checkout (release 1.6 at bfe1d11), and
 `make handoff RSP_HANDOFF_DATABASE=leakage` the leakage ECO's on it. The ECO swaps cells to
-slower thresholds in place: on release 1.6 16,685 top cells (leakage of the top's own cells
-0.6197 mW at SS, against the goal of 0.6463 mW, 60% of release 1.3's 1.0772 mW), and in the
-engine, which release 1.6 leaves as release 1.3's, the 10,633 cells of release 1.5 (1.4111 to
-1.0500 mW at SS). The engine's 60% goal is out of reach: at SS its six SRAMs and the clock
+slower thresholds in place, held to the engine's port budgets: on release 1.6 (run rsp_top
+25, commit 62e6364) 17,753 top cells (leakage of the top's own cells 0.5900 mW at SS, against
+the goal of 0.6463 mW, 60% of release 1.3's 1.0772 mW), and in the engine, which release 1.6
+leaves as release 1.3's, the 10,633 cells of release 1.5 (1.4111 to 1.0500 mW at SS). The engine's 60% goal is out of reach: at SS its six SRAMs and the clock
 tree's SLVT buffers, which the ECO keeps, leak 68% of its release figure (signoff/pending).
 
 ## Targets and results
@@ -57,10 +58,11 @@ tree's SLVT buffers, which the ECO keeps, leak 68% of its release figure (signof
 Every figure comes from release 1.6 (commit bfe1d11, run rsp_top 24: both levels built by
 `make` from an empty build folder), read by the sign-off command at both levels and the
 project's flat scripts with the eight engines of the same build, as `make signoff` runs them
-(runs/rsp_top_24_release_1_6.rst). Power and static IR drop are judged at SS; the TT figures
+(runs/rsp_top_24_release_1_6.rst); the leakage ECO's come from run rsp_top 25 (commit 62e6364,
+runs/rsp_top_25_budgets.rst). Power and static IR drop are judged at SS; the TT figures
 beside them are `make power-tt`'s on the same databases and judge nothing. runs/signoff.csv
-holds the top's rows from that run (`signoff run --record`) and its `-leakage` rows from the
-leakage ECO on release 1.6; the engine's rows stand from release 1.3, which the rebuilt engine
+holds the top's rows from that run (`signoff run --record`) and its `-leakage` rows from run
+rsp_top 25; the engine's rows stand from release 1.3, which the rebuilt engine
 equals (its record check, 17 of 17). "Engine" figures are of the partition alone.
 
 | Target (specification) | Measured | Source |
@@ -72,7 +74,7 @@ equals (its record check, 17 of 17). "Engine" figures are of the partition alone
 | tap arrivals within 15 ps | 7.2 ps (SS), 7.5 ps (FF) | scripts/signoff/tap_spread.py |
 | hold buffers under 10% of cell area | engine 7.27%, top 5.59% | scripts/signoff/hold_buffers.py |
 | SLVT at most 35% of cells | engine 20.1%, top 8.6% | scripts/signoff/slvt_share.py |
-| static IR drop at most 3% at SS (top share 2.0%, engine 1.0%) | top 1.32% on VDD and 1.38% on VSS at SS (1.07% and 1.11% at TT); engine 0.27% and 0.18% at SS (0.25% and 0.17% at TT); leakage ECO on release 1.6: top 1.29% and 1.35% at SS (1.05% and 1.10% at TT), engine 0.27% and 0.18% | sign-off ir at SS, run rsp_top 24; `make power-tt` (TT) |
+| static IR drop at most 3% at SS (top share 2.0%, engine 1.0%) | top 1.32% on VDD and 1.38% on VSS at SS (1.07% and 1.11% at TT); engine 0.27% and 0.18% at SS (0.25% and 0.17% at TT); leakage ECO on release 1.6: top 1.29% and 1.35% at SS (1.05% and 1.10% at TT), engine 0.27% and 0.18% | sign-off ir at SS, runs rsp_top 24 and 25 (leakage ECO); `make power-tt` (TT) |
 | no scan chain over 800 flops | engine 8 chains of 520; top 80 chains of 189 to 611, 16 of them the top's own | scripts/signoff/scan_chains.py |
 | outline: engine at most 13,400 um2, top at most 150,000 um2 and 1.8 to 2.2:1, channels at most 12 um | engine 13,354 um2; top 146,426 um2, 2.08:1, channels 10.008 and 11.976 um | sign-off size and goals (die area); scripts/check_floorplan.py (ratio and channels) |
 | 800 M segments/s | 800 (all eight engines); trains of eight 800; random indices 652 | top testbench, workload and trains runs |
@@ -106,7 +108,7 @@ counts the reconvergence credit against the path.
 | top flow | run rsp_top 24 (release 1.6): M8 straps in groups of four, the boundary registers padded and trimmed in the clock tree, the long-wire guard at global route (tie nets left alone since commit bfe1d11), the closing ECO's boundary trim and threshold steps; `SIGNOFF PASS` with power and IR drop at SS |
 | four-state reset simulation, scan shift simulation | `make xcheck` passes on release 1.6's synthesized netlists and `make scan-shift` on its databases (all 8 engine chains and 80 top chains), run rsp_top 24 |
 | flat timing, insertion, skew, tap, hold-buffer, SLVT, chain and utilization scripts | run on release 1.6 (run rsp_top 24): all pass but skew (104.9 ps at SS, 109.9 ps at FF, pending), `SIGNOFF SUMMARY OPEN` |
-| hand-off views (`make handoff`) and acceptance records (`make acceptance`) | made from release 1.6 (15 views, every check passed; runs/rsp_top_24_acceptance.rst). **The port-budget check of `make acceptance` fails** on release 1.6: its top takes more than the engine's port budgets (constraints/rsp_engine.budget.sdc, written from run rsp_top 17) on 521 pin figures, at worst 744.6 ps against 581 ps at SS on `seg_data[8]` of `u_engine_7`, and less than the `-min` budget of `seg_credit` at FF by 38.7 ps; flat timing over both levels passes. The engine against that budget SDC misses hold by 24.9 ps at FF on `res_data[46]` (release 1.5's record: 17.7 ps). The budgets were not written again |
+| hand-off views (`make handoff`) and acceptance records (`make acceptance`) | made from release 1.6 (15 views, every check passed; runs/rsp_top_24_acceptance.rst, and runs/rsp_top_25_acceptance.rst for the leakage ECO). The engine's port budgets are written from release 1.6's flat timing, with 5 ps on each `-max` for the leakage configuration (commit 62e6364); the port-budget check passes on release 1.6 (least margin 5.1 ps) and on its leakage ECO (2.7 ps). **The engine timed alone against its budget SDC misses hold at FF**: 4.9 ps on `res_data[46]`, 1.1 and 2.1 ps on `scan_in[6]`, within the budgets' 25 ps hold margin; flat hold across the boundary keeps +19.5 ps. A closing-ECO step with hold buffers at the seven pins that cause them did not route in its trial (runs/rsp_top_25_budgets.rst) |
 | boundary skew | the top's tree scripts pad and trim its boundary registers into their windows (commits eba5f0c to 445bbcd, runs/rsp_top_21_boundary_skew.rst); on release 1.6 release 1.3's worst path reads 90.8 ps at SS (was 135.4), and 63 paths at SS and 721 at FF are over 100 ps, at worst 104.9 ps (SS) and 109.9 ps (FF) from the configuration bridge into the engines: missed, pending |
 | power and static IR drop at SS | sign-off judges both at SS at both levels and in the leakage configurations (commit 1098571), `make power-tt` gives TT figures beside them; release 1.6 passes at both levels (top 1.38% on VSS against 2.0%, run rsp_top 24), and so does its leakage ECO (top 1.35% on VSS), whose configurations stay open on the engine's leakage goal alone; release 1.3's top fails at SS (2.07% on VSS, run rsp_top 23) |
 | coverage in CI | engine 100% of lines and branches, top 99.7% of lines and 99.3% of branches |
